@@ -119,7 +119,7 @@ puts "branches: [dict size $branches], tree nets: [llength $tree_nets]"
 # tree that carries them stops with ODB-0445.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -root_buf $root_buffer -buf_list $tree_buffers \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 15 \
   -apply_ndr none -repair_clock_nets
 detailed_placement
 
@@ -252,10 +252,17 @@ dict for {name branch} $branches {
     set shortfall [expr {[dict get $target $clock] - [dict get [statistics [latencies $sinks]] mean]}]
     if {$shortfall < $trim_threshold} continue
     set count [expr {max(1, int(round($shortfall / [dict get $delay_step $name])))}]
-    set driver [[$leaf getFirstOutput] getInst]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+      lassign [location [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $trim_buffer -load_pins [sta_pins $sinks] \
-        -buffer_name ${name}_trim -location [location $driver]
+        -buffer_name ${name}_trim -location $centre
     }
     incr trimmed $count
   }

@@ -1,6 +1,5 @@
 source flow/setup.tcl
 source flow/backend.tcl
-set threads 6
 
 set ::clock_tree_built 1
 load_design $build_dir/6_route.odb

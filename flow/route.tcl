@@ -1,6 +1,5 @@
 source flow/setup.tcl
 source flow/backend.tcl
-set threads 6
 
 # ROUTE_START=detailed resumes from the global route checkpoint.
 set resume [expr {[info exists ::env(ROUTE_START)] && $::env(ROUTE_START) eq "detailed"}]
