@@ -140,7 +140,8 @@ scan-sim-bad: $(BUILD)/4_place.odb
 	fi
 
 # TESTBENCH
-# The twelve testbench runs on the RTL, then the four-state check in Icarus.
+# The twelve testbench runs on the RTL, then the four-state check in Icarus
+# and its bad case.
 test:
 	tb/run.sh
 
@@ -164,6 +165,7 @@ include flow/checks.mk
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	tb/run.sh || status=1; \
 	$(MAKE) --no-print-directory trunk-report || status=1; \
 	$(MAKE) --no-print-directory idle-ratio || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \

@@ -48,4 +48,25 @@ else
   status=1
 fi
 
+# The case leaves tvalid without its reset in a copy of the RTL, and the
+# four-state check must see it unknown.
+case=tests/cases/xcheck_unreset_tvalid.sed
+mkdir -p "$OUT/xcheck_case"
+sed -f "$case" rtl/axis_output.sv > "$OUT/xcheck_case/axis_output.sv"
+if cmp -s rtl/axis_output.sv "$OUT/xcheck_case/axis_output.sv"; then
+  echo "FAIL xcheck case: $case changes nothing"
+  status=1
+else
+  CASE_RTL=$(echo "$RTL" | tr ' ' '\n' | sed "s#^rtl/axis_output.sv\$#$OUT/xcheck_case/axis_output.sv#" | tr '\n' ' ')
+  iverilog -g2012 -o "$OUT/xcheck_case.vvp" -s quadrille_hist_xcheck_tb $CASE_RTL tb/quadrille_hist_xcheck_tb.sv \
+    > "$OUT/xcheck_case_build.log" 2>&1 || { tail -20 "$OUT/xcheck_case_build.log"; exit 1; }
+  vvp -n "$OUT/xcheck_case.vvp" > "$OUT/xcheck_case.log" 2>&1
+  if grep -q 'BENCH FAIL unknown control output' "$OUT/xcheck_case.log"; then
+    echo "PASS xcheck case: $case rejected"
+  else
+    echo "FAIL xcheck case: $case accepted, but tvalid has no reset"
+    status=1
+  fi
+fi
+
 exit $status
