@@ -25,6 +25,18 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "every access is taken as a single transfer: NONSEQ and SEQ both start one (htrans[1]), IDLE and BUSY none, and burst, protection and lock attributes are ignored, as AHB-Lite lets a slave do"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[46]", "m_axis_tdata[47]", "m_axis_tdata[48]", "m_axis_tdata[49]", "m_axis_tdata[50]", "m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "reserved bits of the return record, always 0"
+
 # MACROS
 
 [[macro]]
