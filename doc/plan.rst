@@ -490,3 +490,11 @@ The block is one flat level with no hardened partition inside it. There are
 no budgets between levels to hold against each other, and a check of flat
 timing across a hierarchy does not apply. The sign-off configuration covers
 the one level, and the IR-drop limit is not shared out.
+
+Clock-path slew
+---------------
+
+The constraints set no clock-path transition limit, so no own measurement of
+clock-path slew is made. Slew on clock nets is held by the sign-off
+electrical check against Liberty's limits like every other net, and the tree
+is built with the slew margin of the flow settings.
