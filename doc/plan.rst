@@ -491,6 +491,18 @@ no budgets between levels to hold against each other, and a check of flat
 timing across a hierarchy does not apply. The sign-off configuration covers
 the one level, and the IR-drop limit is not shared out.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 037d436, the last change to ``rtl/`` and to the
+file list of ``design.json``. At the freeze the testbench passes its twelve
+runs, covers 100% of lines and 99.7% of branches, and catches 26 of 30
+mutants and 17 of 20 in control logic. Equivalence, the RTL match,
+structure, crossings and the gate-level runs pass on the placed netlist (run
+freeze-logic). CI runs the coverage check from the freeze on. A later
+change to the RTL needs a reason from a report, a review finding or a
+failing test, named in its commit message.
+
 Clock-path slew
 ---------------
 

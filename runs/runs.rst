@@ -18,4 +18,5 @@ main-scan-grt      9cbeb18+   grt      -119.5   -740.4   -38.3   0          --  
 cts-cluster-full   725679c+   grt      -25.5    --       +9.7    --         --      --      clock tree skew
 rtl-fixes-place    037d436    place    +36.0    0        +0.8    --         --      --      RTL timing fixes
 place-fixes        2dc76ec    place    +36.0    0        -5.3    --         --      6,060   RTL timing fixes
+freeze-logic       2dc76ec    place    --       --       --      --         --      --      RTL freeze
 =================  =========  =======  =======  =======  ======  =========  ======  ======  ============================

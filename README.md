@@ -31,6 +31,10 @@ the latest measured figure, with the run that made it.
 
 Runs and their commits are in `runs/runs.rst`.
 
+The RTL is frozen at commit 037d436 (see the plan, section RTL freeze). A
+later RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit message.
+
 Closed: the RTL of every unit at five channels; the testbench (twelve
 runs passing, 26 of 30 mutants caught and 17 of 20 in control logic, 100%
 of lines and 99.7% of branches); the constraints for both modes; the flow
