@@ -47,6 +47,10 @@ if {!$resume} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair_design.rpt
 
+  # CLOCK BALANCE
+  estimate_parasitics -global_routing
+  source flow/clock_balance.tcl
+
   estimate_parasitics -global_routing
   set hold_margin 10
   repair_timing -setup_margin 0 -hold_margin $hold_margin -repair_tns 100 -verbose

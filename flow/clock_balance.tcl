@@ -1,0 +1,255 @@
+set balanced_clock clk_core
+set split_buffer BUFx12f_ASAP7_75t_SL
+set trim_buffer BUFx4_ASAP7_75t_SL
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+proc sta_pins {iterms} {
+  return [lmap iterm $iterms {sta_pin $iterm}]
+}
+
+proc centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [location [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Rising arrival of one clock at a pin, in ps, for each scene. The pin's
+# arrival property is not used on its own: with test_mode free it also
+# carries the unclocked path through the root mux, about 60 ps later.
+proc scene_arrivals {iterm clock} {
+  set result {}
+  set pin [sta_pin $iterm]
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [$path tag]
+    if {[lindex $tag 3] ne $clock} continue
+    set scene [lindex $tag 1]
+    set value [expr {[$path arrival] * 1e12}]
+    if {![dict exists $result $scene] || $value > [dict get $result $scene]} {
+      dict set result $scene $value
+    }
+  }
+  $paths finish
+  return $result
+}
+
+# Leaf nets of a clock and their sinks, region by region
+proc clock_leaves {clock} {
+  set root_net [output_net [root_inst $clock]]
+  set walk [tree_walk $root_net]
+  set parts [list ungated $root_net]
+  foreach gate [dict get $walk gates] {
+    lappend parts [gate_region $gate] [output_net $gate]
+  }
+  set leaves {}
+  foreach {region net} $parts {
+    foreach leaf [dict get [tree_walk $net [expr {$region ne "ungated"}]] leaf_nets] {
+      set sinks {}
+      foreach iterm [$leaf getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ![is_clock_buffer $inst] && ![is_clock_gate $inst]} {
+          lappend sinks $iterm
+        }
+      }
+      if {[llength $sinks]} {
+        lappend leaves [dict create region $region net $leaf sinks $sinks]
+      }
+    }
+  }
+  return $leaves
+}
+
+# Earliest and latest sink of each leaf in each scene
+proc leaf_spans {leaves clock} {
+  set spans {}
+  foreach leaf $leaves {
+    set span {}
+    foreach iterm [dict get $leaf sinks] {
+      dict for {scene value} [scene_arrivals $iterm $clock] {
+        if {![dict exists $span $scene]} {
+          dict set span $scene [list $value $value]
+        } else {
+          lassign [dict get $span $scene] low high
+          dict set span $scene [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
+        }
+      }
+    }
+    lappend spans $span
+  }
+  return $spans
+}
+
+proc domain_span {spans} {
+  set result {}
+  foreach span $spans {
+    dict for {scene pair} $span {
+      lassign $pair low high
+      if {[dict exists $result $scene]} {
+        lassign [dict get $result $scene] domain_low domain_high
+        set low [expr {min($low, $domain_low)}]
+        set high [expr {max($high, $domain_high)}]
+      }
+      dict set result $scene [list $low $high]
+    }
+  }
+  return $result
+}
+
+proc span_line {label spans} {
+  set line $label
+  dict for {scene pair} [domain_span $spans] {
+    lassign $pair low high
+    append line [format "  %s %.1f..%.1f skew %.1f" $scene $low $high [expr {$high - $low}]]
+  }
+  return $line
+}
+
+proc split_groups {loads span} {
+  set xs [lmap iterm $loads {lindex [location [$iterm getInst]] 0}]
+  set ys [lmap iterm $loads {lindex [location [$iterm getInst]] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || $width + $height <= $span} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [location [$iterm getInst]] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
+  set high [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
+  return [concat [split_groups $low $span] [split_groups $high $span]]
+}
+
+proc assign_clock_rule {nets} {
+  foreach net $nets {
+    assign_ndr -ndr clock_double_spacing -net [$net getName]
+  }
+}
+
+set balance_lines {}
+set leaves [clock_leaves $balanced_clock]
+lappend balance_lines [span_line "$balanced_clock before" [leaf_spans $leaves $balanced_clock]]
+
+# SLOW UPPER NETS
+# The tree builder sizes the upper nets on a placement estimate, and some of
+# them route at twice their span. Any that takes more than the limit in wire
+# at the slow corner gets its loads grouped by place, with a buffer at the
+# centre of each group. The extra level costs far less than the wire.
+set wire_limit 35.0
+set group_span 30.0
+set root_net [output_net [root_inst $balanced_clock]]
+set walk [tree_walk $root_net]
+set upper_buffers [dict get $walk buffers]
+foreach gate [dict get $walk gates] {
+  lappend upper_buffers {*}[dict get [tree_walk [output_net $gate] 1] buffers]
+}
+set slow_nets {}
+foreach buffer $upper_buffers {
+  set net [output_net $buffer]
+  if {$net eq "NULL"} continue
+  set loads {}
+  set has_sink 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_clock_buffer [$iterm getInst]]} {
+      lappend loads $iterm
+    } else {
+      set has_sink 1
+    }
+  }
+  if {$has_sink || [llength $loads] < 3} continue
+  set driver_arrival [dict get [scene_arrivals [$net getFirstOutput] $balanced_clock] SS]
+  set wire 0.0
+  foreach iterm $loads {
+    set wire [expr {max($wire, [dict get [scene_arrivals $iterm $balanced_clock] SS] - $driver_arrival)}]
+  }
+  if {$wire > $wire_limit} {
+    lappend slow_nets [list $net $loads $wire]
+  }
+}
+
+# The placer is set up first: the legalizer inside insert_buffer crashes in
+# its macro check otherwise.
+detailed_placement
+global_route -start_incremental
+set new_nets {}
+foreach entry $slow_nets {
+  lassign $entry net loads wire
+  set groups [split_groups $loads $group_span]
+  lappend balance_lines [format "split %s: %d loads, %.1f ps of wire, %d groups" \
+    [$net getName] [llength $loads] $wire [llength $groups]]
+  if {[llength $groups] < 2} continue
+  foreach group $groups {
+    insert_buffer -buffer_cell $split_buffer -net [$net getName] -load_pins [sta_pins $group] \
+      -buffer_name ${balanced_clock}_split -location [centre $group]
+    lappend new_nets [[lindex $group 0] getNet]
+  }
+}
+assign_clock_rule $new_nets
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_congestion_split.rpt
+estimate_parasitics -global_routing
+set leaves [clock_leaves $balanced_clock]
+lappend balance_lines [span_line "$balanced_clock after split" [leaf_spans $leaves $balanced_clock]]
+
+# LEAF TRIMS
+# A leaf that lands early at either corner gets trims in front of its sinks,
+# as many as the worse corner asks for, but never so many that it passes the
+# latest sink of the clock. A trim delays less at the fast corner.
+set skew_goal 65.0
+set trim_step {SS 22.0 FF 13.0}
+for {set pass 0} {$pass < 2} {incr pass} {
+  set spans [leaf_spans $leaves $balanced_clock]
+  set domain [domain_span $spans]
+  global_route -start_incremental
+  set new_nets {}
+  set trimmed 0
+  foreach leaf $leaves span $spans {
+    set count 0
+    set room 99
+    dict for {scene pair} $span {
+      lassign $pair low high
+      set latest [lindex [dict get $domain $scene] 1]
+      set step [dict get $trim_step $scene]
+      set shortfall [expr {$latest - $skew_goal - $low}]
+      if {$shortfall > 0} {
+        set count [expr {max($count, int(ceil($shortfall / $step)))}]
+      }
+      set room [expr {min($room, int(floor(($latest - $high) / $step)))}]
+    }
+    set count [expr {min($count, $room)}]
+    if {$count < 1} continue
+    set sinks [dict get $leaf sinks]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $trim_buffer -load_pins [sta_pins $sinks] \
+        -buffer_name [dict get $leaf region]_balance -location [centre $sinks]
+      lappend new_nets [[lindex $sinks 0] getNet]
+    }
+    incr trimmed $count
+  }
+  lappend balance_lines "trim pass $pass: $trimmed buffers"
+  if {!$trimmed} {
+    global_route -end_incremental
+    break
+  }
+  assign_clock_rule $new_nets
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/6_congestion_trim$pass.rpt
+  estimate_parasitics -global_routing
+  set leaves [clock_leaves $balanced_clock]
+  lappend balance_lines [span_line "$balanced_clock after trim pass $pass" [leaf_spans $leaves $balanced_clock]]
+}
+write_report 6_clock_balance.rpt [join $balance_lines \n]
+puts [join $balance_lines \n]
