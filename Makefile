@@ -164,7 +164,7 @@ include flow/checks.mk
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) || status=1; \
 	tb/run.sh || status=1; \
 	$(MAKE) --no-print-directory trunk-report || status=1; \
 	$(MAKE) --no-print-directory idle-ratio || status=1; \

@@ -1,10 +1,15 @@
 include = "signoff/quadrille_hist.limits.toml"
 design = "design.json"
 
+# The build folder of make; a run in another folder is judged with
+# -D build=FOLDER.
+[vars]
+build = "build/quadrille_hist"
+
 [files]
-synth = "build/quadrille_hist/1_synth.v"
-odb = "build/quadrille_hist/6_final.odb"
-gds = "build/quadrille_hist/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # MODES
 
