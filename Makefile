@@ -146,7 +146,7 @@ test:
 	tb/run.sh
 
 early: $(BUILD)/4_place.odb
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/4_place.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/4_place.odb
 
 clean:
 	rm -rf $(BUILD)
