@@ -38,9 +38,15 @@ done <<'RUNS'
 RUNS
 
 # FOUR-STATE CHECK
-iverilog -g2012 -o "$OUT/xcheck.vvp" -s quadrille_hist_xcheck_tb $RTL tb/quadrille_hist_xcheck_tb.sv \
-  > "$OUT/xcheck_build.log" 2>&1 || { tail -20 "$OUT/xcheck_build.log"; exit 1; }
-vvp -n "$OUT/xcheck.vvp" > "$OUT/xcheck.log" 2>&1
+four_state() {
+  local name=$1
+  shift
+  iverilog -g2012 -o "$OUT/$name.vvp" -s quadrille_hist_xcheck_tb "$@" tb/quadrille_hist_xcheck_tb.sv \
+    > "$OUT/${name}_build.log" 2>&1 || { tail -20 "$OUT/${name}_build.log"; exit 1; }
+  vvp -n "$OUT/$name.vvp" > "$OUT/$name.log" 2>&1
+}
+
+four_state xcheck $RTL
 if grep -qx 'BENCH PASS' "$OUT/xcheck.log"; then
   echo "PASS xcheck"
 else
@@ -57,10 +63,7 @@ if cmp -s rtl/axis_output.sv "$OUT/xcheck_case/axis_output.sv"; then
   echo "FAIL xcheck case: $case changes nothing"
   status=1
 else
-  CASE_RTL=$(echo "$RTL" | tr ' ' '\n' | sed "s#^rtl/axis_output.sv\$#$OUT/xcheck_case/axis_output.sv#" | tr '\n' ' ')
-  iverilog -g2012 -o "$OUT/xcheck_case.vvp" -s quadrille_hist_xcheck_tb $CASE_RTL tb/quadrille_hist_xcheck_tb.sv \
-    > "$OUT/xcheck_case_build.log" 2>&1 || { tail -20 "$OUT/xcheck_case_build.log"; exit 1; }
-  vvp -n "$OUT/xcheck_case.vvp" > "$OUT/xcheck_case.log" 2>&1
+  four_state xcheck_case $(echo "$RTL" | tr ' ' '\n' | sed "s#^rtl/axis_output.sv\$#$OUT/xcheck_case/axis_output.sv#")
   if grep -q 'BENCH FAIL unknown control output' "$OUT/xcheck_case.log"; then
     echo "PASS xcheck case: $case rejected"
   else
