@@ -10,10 +10,29 @@ set rounds 2
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }
-set hold_margin 10
+# Small margins, because each repaired net is rerouted: the routing stage
+# already left 10 ps of hold and 20% of slew on global-route parasitics.
+set hold_margin 0
+set eco_slew_margin 10
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set port_buffer BUFx4_ASAP7_75t_SL
 
 proc worst_slacks {} {
   return [list [worst_slack -max] [worst_slack -min]]
+}
+
+# Input ports that reach more than one cell straight from the pin.
+# buffer_ports leaves clock ports alone, and scan_clk feeds three root muxes.
+proc unbuffered_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] > 1} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
 }
 
 # Placement of every instance, to find what a repair added, resized or moved
@@ -25,6 +44,10 @@ proc placement_snapshot {} {
   return $snapshot
 }
 
+foreach view {odb def v} {
+  file copy -force $build_dir/6_final.$view $build_dir/7_eco.$view
+}
+
 # ROUNDS
 # Each round repairs on extracted parasitics, legalizes only what changed,
 # strips the wires of every net on a changed cell and routes again.
@@ -34,8 +57,11 @@ set history {}
 for {set round 1} {$round <= $rounds} {incr round} {
   extract_for_corners $build_dir/7_eco_$round.spef
   lassign [worst_slacks] setup hold
-  lappend history [format "round %d before: setup %.1f ps, hold %.1f ps" $round $setup $hold]
-  if {$setup >= 0 && $hold >= 0} {
+  set slews [sta::max_slew_violation_count]
+  set ports [unbuffered_ports]
+  lappend history [format "round %d before: setup %.1f ps, hold %.1f ps, %d slew violations, %d unbuffered ports" \
+    $round $setup $hold $slews [llength $ports]]
+  if {$setup >= 0 && $hold >= 0 && !$slews && ![llength $ports]} {
     break
   }
 
@@ -47,6 +73,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   global_route -start_incremental
+  foreach bterm $ports {
+    set net [$bterm getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength [$net getITerms]]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name [$bterm getName]_input \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+  }
+  if {$slews} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+  }
   if {$hold < 0} {
     repair_timing -hold -hold_margin $hold_margin -verbose
   }
@@ -92,18 +134,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   filler_placement $fillers
   global_connect
+  write_db $build_dir/7_eco.odb
+  write_def $build_dir/7_eco.def
+  write_verilog -remove_cells [physical_masters] $build_dir/7_eco.v
   incr changed_total $changed
   lappend history [format "round %d: %d cells changed, %d nets rerouted, %d router violations" \
     $round $changed [dict size $nets] [drt::detailed_route_num_drvs]]
 }
 
 # VIEWS
-write_db $build_dir/7_eco.odb
+# The database and DEF were written right after the last routing, because
+# extraction drops the router's patches. With no change they are the
+# finished ones.
 if {$changed_total} {
-  write_def $build_dir/7_eco.def
-  write_verilog -remove_cells [physical_masters] $build_dir/7_eco.v
   stream_gds $build_dir/7_eco.def $build_dir/7_eco.gds
+} else {
+  file copy -force $build_dir/6_final.gds $build_dir/7_eco.gds
 }
+extract_for_corners $build_dir/7_eco.spef
 
 set lines $history
 lappend lines [format "cells_changed %d" $changed_total]
