@@ -17,6 +17,12 @@ set eco_slew_margin 10
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set port_buffer BUFx4_ASAP7_75t_SL
 
+# Sign-off holds clock pins to 60 ps at the typical corner, which the ECO
+# session does not load. The slow corner reads about 10% higher, so the
+# limit here is 60 ps at SS.
+set clock_slew_limit 60.0
+set clock_slew_buffer BUFx4_ASAP7_75t_SL
+
 proc worst_slacks {} {
   return [list [worst_slack -max] [worst_slack -min]]
 }
@@ -33,6 +39,36 @@ proc unbuffered_ports {} {
     }
   }
   return $ports
+}
+
+# Clock nets whose register or SRAM clock pins see a slow edge, each with
+# those pins. Slew is the worse of the two corners, which the slow one sets.
+proc slow_clock_pins {limit} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_clock_buffer $inst] || [is_clock_gate $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || ![$iterm isClocked]} continue
+      set slew [get_property [sta_pin $iterm] slew_max_rise]
+      if {$slew ne "" && $slew > $limit} {
+        dict lappend groups [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  return $groups
+}
+
+# Mean place of the cells of some pins, in um
+proc centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set scale [expr {[llength $iterms] * double($::dbu)}]
+  return [list [expr {$sum_x / $scale}] [expr {$sum_y / $scale}]]
 }
 
 # Placement of every instance, to find what a repair added, resized or moved
@@ -59,9 +95,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   lassign [worst_slacks] setup hold
   set slews [sta::max_slew_violation_count]
   set ports [unbuffered_ports]
-  lappend history [format "round %d before: setup %.1f ps, hold %.1f ps, %d slew violations, %d unbuffered ports" \
-    $round $setup $hold $slews [llength $ports]]
-  if {$setup >= 0 && $hold >= 0 && !$slews && ![llength $ports]} {
+  set slow_clocks [slow_clock_pins $clock_slew_limit]
+  lappend history [format "round %d before: setup %.1f ps, hold %.1f ps, %d slew violations, %d unbuffered ports, %d slow clock nets" \
+    $round $setup $hold $slews [llength $ports] [dict size $slow_clocks]]
+  if {$setup >= 0 && $hold >= 0 && !$slews && ![llength $ports] && ![dict size $slow_clocks]} {
     break
   }
 
@@ -72,19 +109,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
       $inst setPlacementStatus LOCKED
     }
   }
+  # insert_buffer crashes in the legalizer's macro check unless the placer
+  # has run once in the session. With every cell locked this moves nothing.
+  detailed_placement
   global_route -start_incremental
   foreach bterm $ports {
     set net [$bterm getNet]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength [$net getITerms]]
     insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name [$bterm getName]_input \
-      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+      -location [centre [$net getITerms]]
+  }
+  dict for {name pins} $slow_clocks {
+    insert_buffer -buffer_cell $clock_slew_buffer -net $name -load_pins [lmap iterm $pins {sta_pin $iterm}] \
+      -buffer_name clock_slew -location [centre $pins]
+    assign_ndr -ndr clock_double_spacing -net [[[lindex $pins 0] getNet] getName]
   }
   if {$slews} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
