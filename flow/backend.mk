@@ -5,7 +5,6 @@
 .PHONY: cts route finish eco trunk-report trunk-report-cts check-trunk-bad picture
 
 BACKEND = flow/backend.tcl
-export ECO_ROUNDS ?= 2
 
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
@@ -21,8 +20,8 @@ $(STAMPS)/6_route.sha256: $(BUILD)/5_cts.odb FORCE
 $(STAMPS)/6_final.sha256: $(BUILD)/6_route.odb FORCE
 	@$(STAMP) "DESIGN FLOORPLAN" "$(TOOLS) $(shell klayout -v 2>/dev/null)" flow/finish.tcl $(BACKEND) $(COMMON) constraints/func.sdc $(BUILD)/6_route.odb
 
-$(STAMPS)/7_eco.sha256: $(BUILD)/6_final.odb FORCE
-	@$(STAMP) "DESIGN FLOORPLAN PLACEMENT" "$(TOOLS) ECO_ROUNDS=$(ECO_ROUNDS)" flow/eco.tcl $(BACKEND) $(COMMON) constraints/func.sdc $(BUILD)/6_final.odb
+$(STAMPS)/7_eco.sha256: $(BUILD)/6_final.gds FORCE
+	@$(STAMP) "DESIGN FLOORPLAN PLACEMENT" "$(TOOLS)" flow/eco.tcl $(BACKEND) $(COMMON) constraints/func.sdc $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 
 $(BUILD)/5_cts.odb: $(STAMPS)/5_cts.sha256
 	$(call run_stage,5_cts,$(OPENROAD) flow/cts.tcl)

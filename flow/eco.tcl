@@ -6,10 +6,11 @@ load_design $build_dir/6_final.odb
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
-set rounds 2
-if {[info exists ::env(ECO_ROUNDS)]} {
-  set rounds $::env(ECO_ROUNDS)
-}
+# One round a session. Extraction drops the router's patches, and the
+# router then finds broken connections on nets that the round never touched
+# (checkConnectivity, then a crash), so the round times on the finish stage's
+# SPEF and extracts only after its views are written.
+set rounds 1
 # Small margins, because each repaired net is rerouted: the routing stage
 # already left 10 ps of hold and 20% of slew on global-route parasitics.
 set hold_margin 0
@@ -85,13 +86,15 @@ foreach view {odb def v} {
 }
 
 # ROUNDS
-# Each round repairs on extracted parasitics, legalizes only what changed,
+# The round repairs on extracted parasitics, legalizes only what changed,
 # strips the wires of every net on a changed cell and routes again.
 set start [clock seconds]
 set changed_total 0
 set history {}
 for {set round 1} {$round <= $rounds} {incr round} {
-  extract_for_corners $build_dir/7_eco_$round.spef
+  foreach corner [get_scenes *] {
+    read_spef -corner $corner $build_dir/6_final.spef
+  }
   lassign [worst_slacks] setup hold
   set slews [sta::max_slew_violation_count]
   set ports [unbuffered_ports]

@@ -19,6 +19,7 @@ cts-cluster-full   725679c+   grt      -25.5    --       +9.7    --         --  
 rtl-fixes-place    037d436    place    +36.0    0        +0.8    --         --      --      RTL timing fixes
 place-fixes        2dc76ec    place    +36.0    0        -5.3    --         --      6,060   RTL timing fixes
 freeze-logic       2dc76ec    place    --       --       --      --         --      --      RTL freeze
-full-pass-a-grt    31d1767    grt      -1.4     -1.4     +8.1    0          --      --      full pass
+full-pass-a        31d1767    droute   -1.4     -1.4     +8.1    0          0       --      full pass
 cts-balance        4c0d8d7    grt      -0.8     -0.8     +8.5    0          --      --      clock tree skew
+full-pass-b        4c0d8d7    finish   +2.7     0        +0.1    0          0       6,632   full pass
 =================  =========  =======  =======  =======  ======  =========  ======  ======  ============================

@@ -10,53 +10,52 @@ The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with a
 regionally gated clock trunk, from hand-written SystemVerilog through our own
 Yosys and OpenROAD scripts.
 
-![placed layout, run place-fixes](runs/layout.png)
+![routed layout, run full-pass-b](runs/layout.png)
 
-The design is **not signed off**. The table below gives each target against
-the latest measured figure, with the run that made it.
+The design is **not signed off**. Its first full pass (run full-pass-b)
+reached GDS with both modes timed clean at sign-off, and the sign-off
+command failed two checks on it, clock-pin slew and electrical, which the
+ECO stage is written to fix. The table gives each target against the latest
+measured figure, with the run that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV | >= 0 ps | +36.0 ps placed (ideal clocks); on the netlist before the RTL timing fixes, +5.0 ps after the clock tree and -119.5 ps at global route | place-fixes, main-scan-grt |
-| clk_fe and hclk setup at SS | >= 0 ps | +706 ps and +1493 ps placed | place-fixes |
-| hold at SS and FF | >= 0 ps | +9.1 ps after the clock tree; -38.3 ps at FF at global route | main-scan-grt |
-| clock skew per domain, SRAM pins included | 80 ps | **not met**: clk_core 147.2 ps, clk_fe 62.9 ps, hclk 39.8 ps (SS, global-route parasitics) | main-scan-grt |
-| insertion delay, gates included | 350 ps | **not met**: clk_core 373.6 ps (SS, global route) | main-scan-grt |
-| idle standard-cell power against sustained load | 15% | 8.59% (placement estimate, TT) | idle ratio on place-5ch-scan |
-| SLVT share of cells | 35% | 6.1% placed | place-fixes |
-| static IR drop per rail | 3% | not measured | |
-| events taken per channel and clk_fe cycle | 1.0 | 1.000000 | testbench workload run, 10ae704 |
-| utilization of the 3:2 outline | 54% | 53.9% (169.3 x 112.9 um die) | place-fixes |
-| cells | about 50,000 | 46,131 placed; 51,550 after the clock tree before the fixes | place-fixes, main-scan-grt |
+| setup at SS, 5% OCV, both modes | >= 0 ps | +2.7 ps (sign-off, extracted) | full-pass-b |
+| hold at SS and FF, both modes | >= 0 ps | +0.1 ps (sign-off, extracted) | full-pass-b |
+| clock skew per domain, SRAM pins included | 80 ps | clk_core 76.6, clk_fe 48.3, hclk 22.1 ps (SS, extracted); 53.7 / 45.3 / 19.3 ps at FF | full-pass-b, trunk report |
+| insertion delay, gates included | 350 ps | clk_core 296.6, clk_fe 290.3, hclk 147.9 ps (SS, extracted) | full-pass-b, trunk report |
+| idle standard-cell power against sustained load | 15% | 11.35% (TT, extracted, routed netlist) | full-pass-b, idle ratio |
+| SLVT share of cells | 35% | 8.7% | full-pass-b, final checks |
+| static IR drop per rail | 3% | 0.84% VDD, 0.91% VSS (estimate: SRAMs at their stated power) | full-pass-b, sign-off |
+| events taken per channel and clk_fe cycle | 1.0 | 1.000000 | full-pass-b, sign-off bench |
+| utilization of the 3:2 outline | 54% | **not met**: 53.9% placed, 57.3% finished (limit of the final check 57%) | place-fixes, full-pass-b |
+| cells | about 50,000 | 47,663 finished (44,203 synthesized) | full-pass-b |
 
-Runs and their commits are in `runs/runs.rst`.
+Runs and their commits are in `runs/runs.rst`, the full pass in
+`runs/2026-12-25-full-pass.rst`.
 
 The RTL is frozen at commit 037d436 (see the plan, section RTL freeze). A
 later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit message.
 
-Closed: the RTL of every unit at five channels; the testbench (twelve
-runs passing, 26 of 30 mutants caught and 17 of 20 in control logic, 100%
-of lines and 99.7% of branches); the constraints for both modes; the flow
-through placement with scan chains, whose placed timing is within the 5%
-band; the floorplan, scan, flow and early sign-off checks that CI runs.
+Closed: the RTL and its freeze; the testbench (twelve runs, 26 of 30
+mutants and 17 of 20 in control logic, 100% of lines and 99.7% of
+branches, coverage in CI); constraints for both modes; the flow from
+synthesis through scan, clock tree, clock balance, routing and finish to
+GDS; the clock trunk's skew and insertion; equivalence, crossings, DRC,
+LVS, power, IR drop and timing at sign-off.
 
 Open:
 
-- The clock tree misses skew and insertion on clk_core once wires are
-  routed. Single leaf nets hanging off long upper tree nets land about
-  100 ps late, which the tree builder does not see on its placement
-  estimate. This also costs the setup lost between the tree and global
-  routing. Listed in `signoff/pending`; the tree variants tried so far are
-  in `runs/2026-12-25-clock-tree-skew.rst`.
-- No pass with scan has reached GDS yet, and the full sign-off run in both
-  modes has not been made, so static IR drop, DRC, LVS, equivalence and
-  the final power are unmeasured.
-- The RTL timing fixes of commit 037d436 (estimator stage 2, accumulator
-  carries) placed at +36 ps on a branch, but the main build has not been
-  rerun with them (`runs/2026-12-25-rtl-timing-fixes.rst`).
+- Clock-pin slew (13 of 6,741 pins over 60 ps at TT) and signal slew (22
+  pins over 320 ps at SS), and a buffer on scan_clk, fail sign-off on the
+  finished database. The ECO stage adds the buffers; its result is in the
+  full-pass record.
+- Utilization ends at 57.3% against 54% planned. Most of the growth is hold
+  buffers on scan-in paths, because chains are stitched by place across
+  clock leaves. Listed in `signoff/pending`.
 - A walk-table access that waits for a lookup is the one RTL branch no
-  testbench run reaches.
+  testbench run reaches, and seven mutants survive (testbench record).
 
 ## Documents
 
@@ -84,6 +83,8 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | `make test` | the testbench's twelve runs on the RTL and the four-state check |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make flow-ci` | placement plus the floorplan and constraint checks |
-| `make signoff` | every stage to GDS, then the sign-off command and the project's own checks |
+| `make eco` | clock tree, routing, finish and the ECO stage, whose database is the final one |
+| `make views` | the hand-off views: GDS, netlist, SPEF, both SDCs, LEF and a Liberty model per corner |
+| `make signoff` | every stage to the ECO, then the sign-off command and the project's own checks (trunk report, idle ratio, SLVT share and utilization, scan shift simulation, testbench with the four-state check) |
 
 The test command is `make test`.
