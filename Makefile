@@ -158,16 +158,16 @@ include flow/backend.mk
 include flow/checks.mk
 
 # SIGN-OFF
-# Every stage to GDS and the ECO, then the sign-off command and the project's
-# own checks on the ECO's layout, which is the final one. Each one runs even when an earlier one fails, so that
+# Every stage to GDS, then the sign-off command and the project's own checks
+# on the final layout. Each one runs even when an earlier one fails, so that
 # a single run lists every miss.
 .PHONY: signoff
-signoff: $(BUILD)/7_eco.odb
+signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) || status=1; \
 	tb/run.sh || status=1; \
 	$(MAKE) --no-print-directory trunk-report || status=1; \
 	$(MAKE) --no-print-directory idle-ratio || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
-	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/7_eco.v || status=1; \
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/6_final.v || status=1; \
 	exit $$status

@@ -34,10 +34,11 @@ $(BUILD)/6_final.gds: $(STAMPS)/6_final.sha256
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.gds
 
+# The ECO database is not yet the judged one. Its first run fixed the port
+# buffer but left slew, hold, setup and the trunk worse than the finished
+# database, which make signoff therefore judges.
 $(BUILD)/7_eco.odb: $(STAMPS)/7_eco.sha256
 	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
-
-$(BUILD)/7_eco.def $(BUILD)/7_eco.v $(BUILD)/7_eco.gds $(BUILD)/7_eco.spef: $(BUILD)/7_eco.odb
 
 # TRUNK REPORT
 # One session a corner. Every corner is reported before the target fails.
@@ -53,8 +54,8 @@ define trunk_report
 	done; exit $$status
 endef
 
-trunk-report: $(BUILD)/7_eco.odb
-	$(call trunk_report,final,$(BUILD)/7_eco.odb)
+trunk-report: $(BUILD)/6_final.gds
+	$(call trunk_report,final,$(BUILD)/6_final.odb)
 
 trunk-report-cts: $(BUILD)/5_cts.odb
 	$(call trunk_report,cts,$(BUILD)/5_cts.odb)
@@ -66,24 +67,24 @@ check-trunk-bad: $(BUILD)/5_cts.odb
 	$(call reject_cases,trunk,TRUNK_CASE,scripts/trunk_report.tcl)
 
 # LAYOUT PICTURE
-picture: $(BUILD)/7_eco.odb
+picture: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
 	@echo "picture: $(BUILD)/layout.png"
 
 # HAND-OFF VIEWS
-# LEF and a Liberty model for each corner from the ECO database, beside
+# LEF and a Liberty model for each corner from the final database, beside
 # copies of the GDS, netlist, SPEF and both SDCs.
 VIEWS = $(BUILD)/views
 .PHONY: views
-views: $(BUILD)/7_eco.odb
+views: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS) $(VIEWS)
 	@for corner in SS FF; do \
-	  VIEWS_CORNER=$$corner VIEWS_ODB=$(BUILD)/7_eco.odb $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	  VIEWS_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -5 $(LOGS)/views_$$corner.log; echo "views $$corner failed"; exit 1; }; \
 	done
-	cp $(BUILD)/7_eco.gds $(VIEWS)/$(DESIGN).gds
-	cp $(BUILD)/7_eco.v $(VIEWS)/$(DESIGN).v
-	cp $(BUILD)/7_eco.spef $(VIEWS)/$(DESIGN).spef
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(BUILD)/6_final.spef $(VIEWS)/$(DESIGN).spef
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	@ls $(VIEWS)

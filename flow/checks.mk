@@ -5,13 +5,13 @@
 .PHONY: idle-ratio idle-ratio-bad final-checks final-checks-bad
 
 # IDLE POWER RATIO
-# The ECO's netlist and database are measured once they exist, with their
+# The final netlist and database are measured once they exist, with the final
 # SPEF, else the placed ones on the placement estimate. NETLIST, ODB and SPEF
 # on the command line name others.
-final_or_placed = $(firstword $(wildcard $(BUILD)/7_eco.$(1)) $(BUILD)/4_place.$(1))
+final_or_placed = $(firstword $(wildcard $(BUILD)/6_final.$(1)) $(BUILD)/4_place.$(1))
 POWER_NETLIST = $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(call final_or_placed,v))
 ODB ?= $(call final_or_placed,odb)
-SPEF ?= $(if $(filter %7_eco.odb,$(ODB)),$(wildcard $(BUILD)/7_eco.spef))
+SPEF ?= $(if $(filter %6_final.odb,$(ODB)),$(wildcard $(BUILD)/6_final.spef))
 IDLE_RATIO = scripts/idle_ratio $(POWER_NETLIST) $(ODB) $(if $(SPEF),--spef $(SPEF)) --build $(BUILD)
 
 idle-ratio:
@@ -34,8 +34,8 @@ idle-ratio-bad:
 	done; exit $$status
 
 # FINAL CHECKS
-# SLVT share and core utilization of the ECO database, or of FINAL_ODB.
-FINAL_ODB ?= $(BUILD)/7_eco.odb
+# SLVT share and core utilization of the final database, or of FINAL_ODB.
+FINAL_ODB ?= $(BUILD)/6_final.odb
 
 final-checks: export FINAL_ODB := $(FINAL_ODB)
 final-checks:

@@ -171,3 +171,34 @@ that the round had not touched and crashed::
 Extraction drops the router's patches from the database in memory, so the
 stage now reads the finish stage's SPEF for its one round and extracts only
 after its views are written.
+
+With that change the ECO (run ``full-pass-b-eco``, commit fc4e88e and the
+one-round change, 2,916 s) routed clean: 120 cells changed, 240 nets
+rerouted, 0 router violations. It left the design worse, so the finished
+database stays the judged one:
+
+==========================  ===============  ===============
+figure                      full-pass-b      full-pass-b-eco
+==========================  ===============  ===============
+setup, func SS (sign-off)   +2.7 ps          -37.3 ps, 48 endpoints
+hold, func FF (sign-off)    +0.1 ps          -26.5 ps, 176 endpoints
+slew pins over, SS          22               12
+scan_clk port buffer        missing          present
+clk_core skew SS / FF       76.6 / 53.7 ps   134.8 / 95.7 ps
+clk_core insertion SS       296.6 ps         354.8 ps
+==========================  ===============  ===============
+
+Two of its seven clock-pin buffers went in front of SRAM clock pins
+(channel 0 and channel 1, bank 1). The ECO judged clock pins at 60 ps at
+SS, a stricter bar than sign-off's 60 ps at TT, and the SRAM pins, each
+loading about fifty register pins, passed sign-off but not that bar. A
+BUFx4 then drove what a BUFx8 had driven, so both SRAMs were clocked late:
+hold failed into their write data and setup from their read data, and the
+clk_core skew grew. The two NAND2 inputs behind one BUFx2 kept 384 ps of
+slew, so ``repair_design`` on the finish stage's SPEF did not reach them.
+What a next ECO needs: clock-pin buffers only in front of register pins and
+sized to the load, the bar scaled to TT, and the long-wire slew pins fixed
+by driver sizing or a buffer at the wire's midpoint, each with a hold check
+after routing.
+
+Not run on the ECO database: the idle ratio (stopped) and the views.

@@ -5,7 +5,7 @@ source flow/setup.tcl
 set utilization_tolerance_pct 3
 set utilization_limit_pct [expr {100 * $target_utilization + $utilization_tolerance_pct}]
 
-set odb $build_dir/7_eco.odb
+set odb $build_dir/6_final.odb
 if {[info exists ::env(FINAL_ODB)]} {
   set odb $::env(FINAL_ODB)
 }

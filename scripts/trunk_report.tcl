@@ -6,7 +6,7 @@ set insertion_limit 350.0                ;# ps, gates included
 set skew_limit 80.0                      ;# ps, every sink of a domain
 set gate_level_limit 2                   ;# buffers between a root and its regional gates
 
-set odb $build_dir/7_eco.odb
+set odb $build_dir/6_final.odb
 if {[info exists ::env(TRUNK_ODB)]} {
   set odb $::env(TRUNK_ODB)
 }

@@ -8,8 +8,8 @@ build = "build/quadrille_hist"
 
 [files]
 synth = "$build/1_synth.v"
-odb = "$build/7_eco.odb"
-gds = "$build/7_eco.gds"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # MODES
 

@@ -14,8 +14,7 @@ Yosys and OpenROAD scripts.
 
 The design is **not signed off**. Its first full pass (run full-pass-b)
 reached GDS with both modes timed clean at sign-off, and the sign-off
-command failed two checks on it, clock-pin slew and electrical, which the
-ECO stage is written to fix. The table gives each target against the latest
+command failed two checks on it, clock-pin slew and electrical. The table gives each target against the latest
 measured figure, with the run that made it.
 
 | target | limit | measured | run |
@@ -49,8 +48,9 @@ Open:
 
 - Clock-pin slew (13 of 6,741 pins over 60 ps at TT) and signal slew (22
   pins over 320 ps at SS), and a buffer on scan_clk, fail sign-off on the
-  finished database. The ECO stage adds the buffers; its result is in the
-  full-pass record.
+  finished database. The first ECO run buffered scan_clk but clocked two
+  SRAMs late and failed setup, hold and skew, so the finished database
+  stays the judged one (full-pass record, section ECO).
 - Utilization ends at 57.3% against 54% planned. Most of the growth is hold
   buffers on scan-in paths, because chains are stitched by place across
   clock leaves. Listed in `signoff/pending`.
@@ -83,8 +83,9 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 | `make test` | the testbench's twelve runs on the RTL and the four-state check |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make flow-ci` | placement plus the floorplan and constraint checks |
-| `make eco` | clock tree, routing, finish and the ECO stage, whose database is the final one |
+| `make finish` | clock tree, clock balance, routing and finish to GDS |
+| `make eco` | the ECO stage on the finished database (not yet the judged one, see the full-pass record) |
 | `make views` | the hand-off views: GDS, netlist, SPEF, both SDCs, LEF and a Liberty model per corner |
-| `make signoff` | every stage to the ECO, then the sign-off command and the project's own checks (trunk report, idle ratio, SLVT share and utilization, scan shift simulation, testbench with the four-state check) |
+| `make signoff` | every stage to GDS, then the sign-off command and the project's own checks (trunk report, idle ratio, SLVT share and utilization, scan shift simulation, testbench with the four-state check) |
 
 The test command is `make test`.
