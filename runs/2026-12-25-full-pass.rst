@@ -201,4 +201,11 @@ sized to the load, the bar scaled to TT, and the long-wire slew pins fixed
 by driver sizing or a buffer at the wire's midpoint, each with a hold check
 after routing.
 
-Not run on the ECO database: the idle ratio (stopped) and the views.
+Not run on the ECO database: the idle ratio (stopped), the views, and the
+sign-off checks after routing in its run (stopped once slack had failed).
+
+With the rows of ``signoff/pending``, run ``pending-check`` (``--only
+clocks,electrical`` on the finished database) reads both checks as open;
+the other 26 passed in the full run above. ``make signoff`` was not run
+from a clean checkout in this pass: the stages ran by make from the
+committed scripts, starting from the placed database of the main build.
