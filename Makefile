@@ -155,6 +155,7 @@ FORCE:
 
 # Clock tree, routing and finish follow the same pattern of stamps and stages.
 include flow/backend.mk
+include flow/views.mk
 include flow/checks.mk
 
 # SIGN-OFF

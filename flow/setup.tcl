@@ -74,6 +74,20 @@ proc load_platform {} {
   }
 }
 
+# One corner a session, for reports and views whose arrivals must belong to
+# that corner alone.
+proc load_corner {corner odb} {
+  global macro_libs threads
+  set_thread_count $threads
+  suppress_message STA 1212
+  suppress_message STA 1111
+  foreach file [concat [liberty_files $corner] $macro_libs] {
+    read_liberty $file
+  }
+  read_db $odb
+  set ::clock_tree_built 1
+}
+
 proc read_lefs {} {
   global tech_lef cell_lefs macro_lefs
   read_lef $tech_lef

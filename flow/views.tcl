@@ -13,16 +13,7 @@ set corner $::env(VIEWS_CORNER)
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-# SESSION
-# One corner a session, so that no arc of the model mixes corners.
-set_thread_count $threads
-suppress_message STA 1212
-suppress_message STA 1111
-foreach file [concat [liberty_files $corner] $macro_libs] {
-  read_liberty $file
-}
-read_db $odb
-set ::clock_tree_built 1
+load_corner $corner $odb
 
 # The boundary driver and load of the SDC belong to the parent, which adds
 # its own. Left in, the driver's delay would be counted into every input arc.

@@ -15,16 +15,7 @@ if {[info exists ::env(TRUNK_CORNER)]} {
   set corner $::env(TRUNK_CORNER)
 }
 
-# SESSION
-# One corner a session, so every arrival belongs to that corner alone.
-set_thread_count $threads
-suppress_message STA 1212
-suppress_message STA 1111
-foreach file [concat [liberty_files $corner] $macro_libs] {
-  read_liberty $file
-}
-read_db $odb
-set ::clock_tree_built 1
+load_corner $corner $odb
 read_sdc_checked constraints/func.sdc
 set_parasitics_and_layers
 set_wire_rc -clock -layer M5

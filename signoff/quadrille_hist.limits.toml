@@ -71,3 +71,7 @@ macro_mw.fakeram7_64x28 = 0.4
 [[goal]]
 figure = "bench_channel_events_per_fe_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"         # outline at RTL freeze: 3:2, sized for 54% utilization of the scan-swapped netlist
+max = 19000
