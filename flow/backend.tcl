@@ -95,6 +95,22 @@ proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+proc sta_pins {iterms} {
+  return [lmap iterm $iterms {sta_pin $iterm}]
+}
+
+# Mean place of the cells of some pins, in um
+proc centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [location [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 # Rising clock arrival at each pin, late, at the worst loaded corner
 proc latencies {iterms} {
   set values {}

@@ -2,26 +2,6 @@ set balanced_clock clk_core
 set split_buffer BUFx12f_ASAP7_75t_SL
 set trim_buffer BUFx4_ASAP7_75t_SL
 
-proc location {inst} {
-  lassign [$inst getLocation] x y
-  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
-}
-
-proc sta_pins {iterms} {
-  return [lmap iterm $iterms {sta_pin $iterm}]
-}
-
-proc centre {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [location [$iterm getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
-
 # Rising arrival of one clock at a pin, in ps, for each scene. The pin's
 # arrival property is not used on its own: with test_mode free it also
 # carries the unclocked path through the root mux, about 60 ps later.

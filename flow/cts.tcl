@@ -23,19 +23,6 @@ set delay_buffer BUFx2_ASAP7_75t_$flavour
 set trim_buffer BUFx4_ASAP7_75t_$flavour
 set tree_buffers [list BUFx4_ASAP7_75t_$flavour BUFx8_ASAP7_75t_$flavour BUFx12f_ASAP7_75t_$flavour]
 
-proc location {inst} {
-  lassign [$inst getLocation] x y
-  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
-}
-
-proc sta_pins {iterms} {
-  set pins {}
-  foreach iterm $iterms {
-    lappend pins [sta_pin $iterm]
-  }
-  return $pins
-}
-
 proc insert_head {net loads cell name location} {
   insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [sta_pins $loads] \
     -buffer_name $name -net_name ${name}_net -location $location
@@ -252,17 +239,10 @@ dict for {name branch} $branches {
     set shortfall [expr {[dict get $target $clock] - [dict get [statistics [latencies $sinks]] mean]}]
     if {$shortfall < $trim_threshold} continue
     set count [expr {max(1, int(round($shortfall / [dict get $delay_step $name])))}]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $sinks {
-      lassign [location [$iterm getInst]] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set centre [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+    set place [centre $sinks]
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $trim_buffer -load_pins [sta_pins $sinks] \
-        -buffer_name ${name}_trim -location $centre
+        -buffer_name ${name}_trim -location $place
     }
     incr trimmed $count
   }
@@ -317,11 +297,4 @@ write_report 5_cts.rpt [join $lines \n]
 puts [join $lines \n]
 
 report_clock_skew > $report_dir/5_cts_skew.rpt
-set paths [file join $report_dir 5_cts_paths.rpt]
-file delete $paths
-foreach corner [get_scenes *] {
-  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    report_checks -path_group $clock -scenes $corner -path_delay max -fields {slew cap fanout} -digits 1 >> $paths
-    report_checks -path_group $clock -scenes $corner -path_delay min -digits 1 >> $paths
-  }
-}
+write_path_report 5_cts_paths.rpt

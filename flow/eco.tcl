@@ -59,19 +59,6 @@ proc slow_clock_pins {limit} {
   return $groups
 }
 
-# Mean place of the cells of some pins, in um
-proc centre {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set scale [expr {[llength $iterms] * double($::dbu)}]
-  return [list [expr {$sum_x / $scale}] [expr {$sum_y / $scale}]]
-}
-
 # Placement of every instance, to find what a repair added, resized or moved
 proc placement_snapshot {} {
   set snapshot {}

@@ -25,26 +25,11 @@ stream_gds $build_dir/6_final.def $build_dir/6_final.gds
 
 # REPORTS
 extract_for_corners $build_dir/6_final.spef
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isFiller]} continue
-  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+set area [area_sums]
 set lines {}
 lappend lines [format "cells %d" [cell_count]]
-lappend lines [format "cell_area_um2 %.1f" $cell_area]
-lappend lines [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+lappend lines [format "cell_area_um2 %.1f" [dict get $area cell]]
+lappend lines [format "utilization_pct %.1f" [expr {100 * ([dict get $area cell] + [dict get $area macro]) / [dict get $area core]}]]
 lappend lines [format "wire_length_um %.0f" [routed_length]]
 lappend lines [format "seconds %d" [expr {[clock seconds] - $start}]]
 lappend lines ""
@@ -52,11 +37,4 @@ lappend lines [clock_slack_table]
 write_report 6_final.rpt [join $lines \n]
 puts [join $lines \n]
 report_clock_skew > $report_dir/6_final_skew.rpt
-set paths [file join $report_dir 6_final_paths.rpt]
-file delete $paths
-foreach corner [get_scenes *] {
-  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    report_checks -path_group $clock -scenes $corner -path_delay max -fields {slew cap fanout} -digits 1 >> $paths
-    report_checks -path_group $clock -scenes $corner -path_delay min -digits 1 >> $paths
-  }
-}
+write_path_report 6_final_paths.rpt

@@ -28,17 +28,9 @@ proc snap {value pitch} {
 # OUTLINE
 # The core holds the synthesized cells and the macros at the planned
 # utilization, and the die around it has the planned aspect ratio.
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+set area [area_sums]
+set cell_area [dict get $area cell]
+set macro_area [dict get $area macro]
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 
 # Die height h from (aspect * h - 2 margin) * (h - 2 margin) = core area

@@ -33,25 +33,15 @@ write_verilog $build_dir/4_place.v
 # REPORTS
 estimate_parasitics -placement
 
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
-set cell_area 0.0
-set macro_area 0.0
+set area [area_sums]
 set cells 0
 set flavour_count [dict create L 0 SL 0 R 0]
-foreach inst [$block getInsts] {
+foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-    incr cells
-    if {[regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> flavour]} {
-      dict incr flavour_count $flavour
-    }
+  if {[$master isBlock]} continue
+  incr cells
+  if {[regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> flavour]} {
+    dict incr flavour_count $flavour
   }
 }
 
@@ -59,9 +49,9 @@ set unconstrained [unconstrained_endpoints]
 set unbounded [unbounded_crossings]
 set lines {}
 lappend lines [format "cells %d" $cells]
-lappend lines [format "cell_area_um2 %.1f" $cell_area]
-lappend lines [format "macro_area_um2 %.1f" $macro_area]
-lappend lines [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+lappend lines [format "cell_area_um2 %.1f" [dict get $area cell]]
+lappend lines [format "macro_area_um2 %.1f" [dict get $area macro]]
+lappend lines [format "utilization_pct %.1f" [expr {100 * ([dict get $area cell] + [dict get $area macro]) / [dict get $area core]}]]
 dict for {flavour count} $flavour_count {
   lappend lines [format "cells_%s %d %.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
 }
@@ -75,14 +65,7 @@ lappend lines {*}$step_times
 write_report 4_place.rpt [join $lines \n]
 puts [join $lines \n]
 
-set paths [file join $report_dir 4_place_paths.rpt]
-file delete $paths
-foreach corner [get_scenes *] {
-  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    report_checks -path_group $clock -scenes $corner -path_delay max -fields {slew cap fanout} -digits 1 >> $paths
-    report_checks -path_group $clock -scenes $corner -path_delay min -digits 1 >> $paths
-  }
-}
+set paths [write_path_report 4_place_paths.rpt]
 report_checks -path_group {path delay} -path_delay max -digits 1 >> $paths
 check_setup -verbose > [file join $report_dir 4_place_check_setup.rpt]
 report_design_area

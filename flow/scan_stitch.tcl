@@ -54,11 +54,6 @@ proc second_stages {first} {
   return [lsort -unique $found]
 }
 
-proc location {inst} {
-  lassign [$inst getLocation] x y
-  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
-}
-
 set units_of {}
 set paired 0
 set unpaired {}

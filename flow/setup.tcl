@@ -151,6 +151,27 @@ proc instances_of {patterns} {
   return $found
 }
 
+# AREA
+# Standard-cell, macro and core area in um2. Fill and decap count for nothing.
+proc area_sums {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cell 0.0
+  set macro 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macro [expr {$macro + $area}]
+    } else {
+      set cell [expr {$cell + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  return [dict create cell $cell macro $macro core [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]]
+}
+
 # TIMING REPORTS
 # Worst and total negative slack of each clock at each corner, for setup and hold
 proc clock_slack_table {} {
@@ -185,6 +206,20 @@ proc clock_slack_table {} {
 }
 
 # Endpoints that no constraint reaches, as check_setup lists them
+# Worst setup path (with slew, load and fanout) and worst hold path of every
+# clock at every corner, into one report file
+proc write_path_report {name} {
+  set paths [file join $::report_dir $name]
+  file delete $paths
+  foreach corner [get_scenes *] {
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+      report_checks -path_group $clock -scenes $corner -path_delay max -fields {slew cap fanout} -digits 1 >> $paths
+      report_checks -path_group $clock -scenes $corner -path_delay min -digits 1 >> $paths
+    }
+  }
+  return $paths
+}
+
 proc unconstrained_endpoints {} {
   set found {}
   foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
@@ -221,6 +256,13 @@ proc step_done {name} {
 }
 
 # SCAN QUERIES
+# Place of an instance, in um
+proc location {inst} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 proc is_scan_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
