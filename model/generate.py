@@ -36,6 +36,7 @@ RUNS = [
     ("reset_together", 4),
     ("reset_handshake", 1),
     ("workload", 1),
+    ("gating", 1),
 ]
 
 
@@ -542,6 +543,7 @@ def plan_backpressure(seed):
         plan.frame("BPRS", channel, config, gaps_for(four_class_events(config, rng), rng, "short"),
                    write_offsets=offsets)
     assert len(plan.records) == QUEUE_RECORDS
+    plan_table_lookups(plan)
     for channel in range(CHANNELS - 1):
         config = random_config(rng, bin_shift=1)
         plan.frame("BPST", channel, config, gaps_for(four_class_events(config, rng), rng, "full"))
@@ -554,6 +556,31 @@ def plan_backpressure(seed):
         config = random_config(rng)
         plan.frame("BPFL", channel, config, gaps_for(traffic_events(config, rng), rng, "full"))
     return plan
+
+
+TABLE_SWEEP_FRAMES = 17
+RELEASE_EDGES = 24
+
+
+def plan_table_lookups(plan):
+    """Frames of classes 0, 1 and 3, each with one walk lookup that the testbench moves against a table access.
+
+    The first frame fills the two places that the full queue leaves in the output buffer. Their own random
+    stream keeps the later frames of the run unchanged. Every saturated event of a frame has the same tot3
+    (20 to 30), so its lookup reads two entries from 40 to 61. The testbench reads entry 2 k + 1 and writes
+    entry 64 + k around the lookup of the k-th frame, and those entries are never looked up."""
+    rng = random.Random(f"{plan.name}:{plan.seed}:table-lookups")
+    config = qm.Config(range_start=0x4000, bin_shift=2, weights=(2, 3, 5, 9), boundaries=(150, 400, 700))
+    for index in range(TABLE_SWEEP_FRAMES):
+        channel = index % CHANNELS
+        tot3 = rng.randint(20, 30)
+        events = return_events(config, rng, rng.randint(20, 60), 0, 12, 0.8)
+        events += return_events(config, rng, rng.randint(70, 110), 1, 12, 0.8)
+        events += [event_in_bin(config, rng.randint(120, 200), 3, rng, tot3=tot3) for _ in range(10)]
+        rng.shuffle(events)
+        events = [word for word in events if word is not None]
+        plan.frame("BPTB", channel, config, gaps_for(events, rng, "short"))
+        plan.table_used |= {2 * tot3, 2 * tot3 + 1, 2 * index + 1, 64 + index}
 
 
 def edge_events(config, rng, count):
@@ -680,6 +707,15 @@ def plan_reset_handshake(seed):
                 break
         plan.frame("RH_S", channel, config, gaps_for(events, rng, "short"), write_offsets=offsets)
         plan.offsets[channel] = None
+
+    # one event repeated on every clk_fe edge from the release of rst_fe_n, so that EVENT_COUNT gives
+    # the first edge at which one was taken
+    rng = random.Random(f"{plan.name}:{plan.seed}:release")
+    for channel in range(CHANNELS):
+        config = random_config(rng, bin_shift=2, sorted_boundaries=True)
+        word = event_in_bin(config, rng.randint(10, 240), rng.randrange(3), rng)
+        plan.frame("RH_F", channel, config, [(word, 0)] * RELEASE_EDGES, stop_after=1,
+                   write_offsets=random_offsets(rng))
     return plan
 
 
@@ -712,6 +748,18 @@ def plan_workload(seed):
     return plan
 
 
+def plan_gating(seed):
+    plan = Plan("gating", seed, 29)
+    rng = plan.rng
+    for phase in ("GATE", "GATA"):
+        for channel in range(CHANNELS):
+            config = random_config(rng)
+            events = traffic_events(config, rng, returns=2, noise=10, out_of_range=2)
+            plan.frame(phase, channel, config, gaps_for(events, rng, "short"),
+                       write_offsets=random_offsets(rng) if phase == "GATE" else None)
+    return plan
+
+
 PLANS = {
     "traffic": plan_traffic,
     "hits": plan_hits,
@@ -723,6 +771,7 @@ PLANS = {
     "reset_together": plan_reset_together,
     "reset_handshake": plan_reset_handshake,
     "workload": plan_workload,
+    "gating": plan_gating,
 }
 
 
