@@ -99,6 +99,16 @@ scheme = "qualified"
 from = ["channel[*].u_channel.u_event_fifo.g_entry[*].entry_word"]
 reason = "event FIFO words, written in clk_fe one cycle before the Gray write pointer moves and read in clk_core only below the synchronized write pointer"
 
+# BENCH
+# The gating run checks the clock gates through monitors bound into the ICG cells, which the main
+# bench leaves out because it never reaches inside the block. The back-pressure run at a 7 ns hclk
+# puts a one-core-cycle wait of a table access across an hclk edge, which the 4:1 ratio never does.
+[[extra_bench]]
+top = "quadrille_hist_tb"
+files = ["tb/quadrille_hist_tb.sv", "tb/quadrille_hist_gates.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=gating", "+test=backpressure +bus_period_ps=7000"]
+
 # POWER
 # The sustained-load window of the workload run gives the power for IR drop.
 [power]

@@ -73,6 +73,7 @@ module quadrille_hist_tb;
     int picoseconds;
     if ($value$plusargs("period_ns=%f", value)) core_period = value;
     if ($value$plusargs("fe_period_ps=%d", picoseconds)) fe_period = picoseconds / 1000.0;
+    if ($value$plusargs("bus_period_ps=%d", picoseconds)) bus_period = picoseconds / 1000.0;
   end
 
   // The phase offsets keep edges of different clocks apart.
@@ -389,6 +390,7 @@ module quadrille_hist_tb;
   // STREAM SINK
   // The reset checks start after the first release, because a netlist may start from any state.
   int ready_mode = READY_RANDOM;
+  bit ready_pulse = '0;                         // one cycle of m_axis_tready in READY_LOW mode
   bit first_release_done = '0;
   logic held_valid = '0;
   logic [63:0] held_data = '0;
@@ -416,7 +418,10 @@ module quadrille_hist_tb;
     held_last = m_axis_tlast;
     case (ready_mode)
       READY_FULL: m_axis_tready <= 1'b1;
-      READY_LOW: m_axis_tready <= 1'b0;
+      READY_LOW: begin
+        m_axis_tready <= ready_pulse;
+        ready_pulse = 0;
+      end
       default: m_axis_tready <= random_below(4) != 0;
     endcase
   end
@@ -1413,12 +1418,110 @@ module quadrille_hist_tb;
     end
   endtask
 
+  // WALK LOOKUPS AGAINST TABLE ACCESSES
+  // With the return queue full, the walk stage waits at each record, and one cycle of m_axis_tready lets
+  // exactly one record out. The next class's TIME state, and for class 3 the lookup, then follows the
+  // pulse by a fixed number of core cycles, which moves it one core cycle at a time against a table access.
+  int idle_table_waits = '0;
+
+  // Starts a table access and asks for one cycle of m_axis_tready the given number of core cycles after
+  // a point four core cycles before its address phase.
+  task automatic access_with_pulse(input int offset, input logic [11:0] address, input logic write,
+                                   input logic [31:0] data, input string what);
+    bus_acquire();
+    fork
+      bus_call(address, write, data, 3'd2, TRANS_NONSEQ, OKAY, 32'h0, 32'h0, what, 1);
+      begin
+        @(address_driven);
+        #(bus_period - 4.0 * core_period);
+        repeat (offset) @(posedge clk_core);
+        #(HOLD_NS);
+        ready_pulse = 1;
+      end
+    join
+    bus_release();
+  endtask
+
+  task automatic release_record();
+    @(posedge clk_core);
+    #(HOLD_NS);
+    ready_pulse = 1;
+    #300;
+  endtask
+
+  // The first frame only fills the two places of the output buffer, and its last record waits.
+  task automatic table_lookup_sweep(input int first, input int count);
+    int waits [2];
+    expect_phase(first, "BPTB");
+    on_agent(first, DO_ARM_DRIVE);
+    on_agent(first, DO_STOP);
+    frame_order_expected.push_back(frame_channel(first));
+    wait_state(frame_channel(first), READOUT, 2000.0, frame_label(first));
+    #1000;
+    release_record();
+    finish_frame(first, frame_total_events(first), frame_total_events(first));
+
+    for (int index = 1; index < count; index++) begin
+      int frame = first + index;
+      int channel = frame_channel(frame);
+      int offset = (index - 1) / 2;
+      string kind = index % 2 == 1 ? "reads" : "read and write";
+      logic [11:0] read_address = TABLE_ADDRESS + 12'(4 * (2 * index + 1));
+      logic [11:0] write_address = TABLE_ADDRESS + 12'(4 * (64 + index));
+      logic [31:0] written = table_entry(64 + index) ^ 32'h00A5_A5A5;
+      string label = frame_label(frame);
+      expect_phase(frame, "BPTB");
+      on_agent(frame, DO_ARM_DRIVE);
+      on_agent(frame, DO_STOP);
+      frame_order_expected.push_back(channel);
+      wait_state(channel, READOUT, 2000.0, label);
+      #1000;
+
+      // class 1 after the first pulse: no lookup, so the access must not wait for the walk stage
+      access_with_pulse(offset, read_address, 1'b0, 32'h0, {label, ": table read against class 1"});
+      waits[0] = result_waits;
+      check(result_data == table_entry(2 * index + 1),
+            $sformatf("%s: WALK_TABLE[%0d] reads 0x%08h against class 1", label, 2 * index + 1, result_data));
+      check(result_waits == idle_table_waits,
+            $sformatf("%s: table read against class 1 waited %0d cycles, %0d on an idle block", label,
+                      result_waits, idle_table_waits));
+      #300;
+
+      // class 3 after the second pulse, with its lookup
+      if (index % 2 == 1) begin
+        access_with_pulse(offset, read_address, 1'b0, 32'h0, {label, ": table read against the lookup"});
+        check(result_data == table_entry(2 * index + 1),
+              $sformatf("%s: WALK_TABLE[%0d] reads 0x%08h against the lookup", label, 2 * index + 1, result_data));
+      end else begin
+        // a write reaches the core one hclk period later than a read
+        access_with_pulse(offset + 4, write_address, 1'b1, written, {label, ": table write against the lookup"});
+      end
+      waits[1] = result_waits;
+      $display("%s: pulse %0d core cycles after the start, table %s waited %0d and %0d cycles", label,
+               offset, kind, waits[0], waits[1]);
+      #300;
+      release_record();
+      finish_frame(frame, frame_total_events(frame), frame_total_events(frame));
+      if (index % 2 == 0) begin
+        read_expect(write_address, written & 32'h0FFF_FFFF, {label, ": entry written against the lookup"});
+        write_register(write_address, table_entry(64 + index));
+      end
+    end
+    check_table("after the lookups against table accesses");
+  endtask
+
   task automatic test_backpressure();
     int orders [4][$] = '{'{0, 1, 2, 3, 4}, '{4, 3, 2, 1, 0}, '{1, 3, 0, 4, 2}, '{0}};
     int waiting [$] = '{2, 0, 3, 1};
     int filling = phase_length(0, "BPRS");
+    int sweep = phase_length(filling, "BPTB");
+    int held = filling + sweep;
     int last = CHANNELS - 1;
     int round_number = 0;
+
+    // table reads on an idle block give the wait that nothing but a lookup may lengthen
+    read_expect(TABLE_ADDRESS + 12'h004, table_entry(1), "WALK_TABLE[1] on an idle block");
+    idle_table_waits = result_waits;
 
     // 64 records fill the return queue, each frame completing with m_axis_tready low
     ready_mode = READY_LOW;
@@ -1438,9 +1541,12 @@ module quadrille_hist_tb;
     table_reader_on = 0;
     check(records_taken == 0, "records taken while m_axis_tready is low");
 
+    // walk lookups moved against table accesses, the queue staying full
+    table_lookup_sweep(filling, sweep);
+
     // readouts wait behind the full queue, in the order of their STOPs
-    for (int index = filling; index < filling + last; index++) expect_phase(index, "BPST");
-    in_parallel(filling, last, DO_ARM_DRIVE);
+    for (int index = held; index < held + last; index++) expect_phase(index, "BPST");
+    in_parallel(held, last, DO_ARM_DRIVE);
     stop_in_order(waiting);
     #2000;
     for (int channel = 0; channel < last; channel++)
@@ -1448,12 +1554,12 @@ module quadrille_hist_tb;
     read_expect(STATUS_ADDRESS, 32'h0, "STATUS while the queue is full");
 
     // events are still taken
-    expect_phase(filling + last, "BPEV");
-    on_agent(filling + last, DO_ARM_DRIVE);
-    on_agent(filling + last, DO_STOP);
+    expect_phase(held + last, "BPEV");
+    on_agent(held + last, DO_ARM_DRIVE);
+    on_agent(held + last, DO_STOP);
     wait_state(last, READOUT, 2000.0, "last channel behind a full queue");
     frame_order_expected.push_back(last);
-    read_expect(channel_register(last, EVENT_COUNT), frame_total_events(filling + last), "events taken while the queue is full");
+    read_expect(channel_register(last, EVENT_COUNT), frame_total_events(held + last), "events taken while the queue is full");
     read_expect(channel_register(last, DROPPED), 32'h0, "events dropped while the queue is full");
 
     // rst_fe_n while every channel is in READOUT
@@ -1466,7 +1572,7 @@ module quadrille_hist_tb;
     read_expect(STATUS_ADDRESS, 32'h0, "STATUS after rst_fe_n in READOUT");
 
     ready_mode = READY_RANDOM;
-    in_parallel(filling, CHANNELS, DO_FINISH);
+    in_parallel(held, CHANNELS, DO_FINISH);
     settle_records(10000.0, "back-pressure");
     check(frame_order.size() == frame_order_expected.size(),
           $sformatf("back-pressure: %0d frames sent, %0d expected", frame_order.size(), frame_order_expected.size()));
@@ -1478,7 +1584,7 @@ module quadrille_hist_tb;
       end
 
     ready_mode = READY_FULL;
-    run_round(filling + CHANNELS, CHANNELS, "BPFL");
+    run_round(held + CHANNELS, CHANNELS, "BPFL");
   endtask
 
   // TEST: EACH RESET ALONE
@@ -1821,6 +1927,75 @@ module quadrille_hist_tb;
     check(drained > 0, "no rst_fe_n across the STOP reached a channel in DRAINING");
     $display("%0d resets across the STOP handshake, %0d of them in DRAINING", iteration, drained);
     run_round(0, CHANNELS, "RH_S");
+
+    // rst_fe_n released across the ARM, with an event on every clk_fe edge from the release
+    earliest_edge = RELEASE_EDGES + 1;
+    iteration = 0;
+    for (real lead = -2.0; lead <= 10.0; lead += sweep_step_ps / 1000.0) begin
+      release_sweep_once(CHANNELS + iteration % CHANNELS, lead);
+      iteration++;
+    end
+    check(earliest_edge == FIRST_EVENT_EDGE,
+          $sformatf("no ARM after the release of rst_fe_n took an event at clk_fe edge %0d (earliest %0d)",
+                    FIRST_EVENT_EDGE, earliest_edge));
+    $display("%0d releases of rst_fe_n across the ARM, first event taken at clk_fe edge %0d at the earliest",
+             iteration, earliest_edge);
+  endtask
+
+  // The clk_fe side leaves rst_fe_n on the second clk_fe edge after the release, the armed level takes two
+  // more edges and the capture register one, so the first event that can be taken is sampled at the fifth.
+  localparam int FIRST_EVENT_EDGE = 5;
+  localparam int RELEASE_EDGES = 24;
+
+  int earliest_edge = '0;
+
+  task automatic drive_from_release(input int channel, input logic [47:0] word);
+    @(posedge rst_fe_n);
+    valid_drive[channel] = 1'b1;
+    event_drive[channel] = word;
+    repeat (RELEASE_EDGES) @(posedge clk_fe);
+    #(HOLD_NS);
+    valid_drive[channel] = 1'b0;
+    event_drive[channel] = junk_event();
+  endtask
+
+  // The ARM's address phase is at the sixth hclk edge after the start, and rst_fe_n rises lead ns after it.
+  task automatic release_sweep_once(input int frame, input real lead);
+    int channel = frame_channel(frame);
+    logic [31:0] taken;
+    logic [2:0] state;
+    int response;
+    int first;
+    string what = $sformatf("rst_fe_n released %0.1f ns after the address phase of the ARM of channel %0d", lead,
+                            channel);
+    expect_phase(frame, "RH_F");
+    on_agent(frame, DO_CONFIGURE);
+    bus_acquire();
+    @(posedge hclk);
+    fork
+      begin
+        #(6.0 * bus_period + lead - 16.0);
+        pulse_reset(RESET_FE, 16.0);
+      end
+      drive_from_release(channel, case_memory[event_base + int'(frame_word(frame, 9))][47:0]);
+      begin
+        #(4.0 * bus_period + HOLD_NS);
+        bus_call(channel_register(channel, CONTROL), 1'b1, 32'h1, 3'd2, TRANS_NONSEQ, ANY_RESPONSE, 32'h0, 32'h0, what, 1);
+      end
+    join
+    response = result_response;
+    bus_release();
+    read_state(channel, state);
+    check((state == ARMED) == (response == OKAY),
+          $sformatf("%s: ARM got %s, state %0d", what, response_name(response), state));
+    if (state != ARMED) return;
+    stop_channel(channel);
+    finish_frame(frame, 1, RELEASE_EDGES);
+    read_register(channel_register(channel, EVENT_COUNT), taken);
+    first = RELEASE_EDGES + 1 - int'(taken);
+    check(first >= FIRST_EVENT_EDGE, $sformatf("%s: an event at clk_fe edge %0d after the release was taken", what, first));
+    if (first < earliest_edge) earliest_edge = first;
+    $display("%s: first event taken at clk_fe edge %0d", what, first);
   endtask
 
   // Exactly one of FRAME_DONE and ABORTED must be set afterwards. An OKAY for the STOP together with
@@ -1853,6 +2028,138 @@ module quadrille_hist_tb;
     if (status[channel]) expect_no_return(channel);
     write_register(STATUS_ADDRESS, status & (32'h101 << channel));
     settle_records(1000.0, what);
+  endtask
+
+  // TEST: CLOCK GATES
+  // The monitors of tb/quadrille_hist_gates.sv, bound to every ICG cell, read these flags and count what
+  // they see. Only the extra bench of the sign-off configuration compiles them in.
+  localparam int GATE_CLOSE_CYCLES = 16;
+  localparam real QUIET_NS = 300.0;
+
+  int gate_monitors [3] = '{default: '0};       // regional clk_core gates, clk_fe gates, FIFO entry gates
+  int gate_faults = '0;
+  bit gates_closed_core = '0;
+  bit gates_closed_fe = '0;
+  bit gates_closed_entries = '0;
+  bit gates_fe_running = '0;
+  bit gates_forced = '0;
+
+  // The block is idle when the call comes: no bus access in progress, no event offered, the stream empty
+  // and every channel IDLE, or ARMED if armed is set. The bus stays held through the window.
+  task automatic expect_gates_closed(input bit armed, input string what);
+    int faults = gate_faults;
+    bus_acquire();
+    fork
+      begin
+        repeat (GATE_CLOSE_CYCLES) @(posedge clk_core);
+        #(HOLD_NS);
+        gates_closed_core = 1;
+      end
+      begin
+        repeat (GATE_CLOSE_CYCLES) @(posedge clk_fe);
+        #(HOLD_NS);
+        if (armed) begin
+          gates_closed_entries = 1;
+          gates_fe_running = 1;
+        end else begin
+          gates_closed_fe = 1;
+        end
+      end
+    join
+    #(QUIET_NS);
+    gates_closed_core = 0;
+    gates_closed_fe = 0;
+    gates_closed_entries = 0;
+    gates_fe_running = 0;
+    #(HOLD_NS);
+    bus_release();
+    check(gate_faults == faults, $sformatf("%s: %0d gates broke the gating rule", what, gate_faults - faults));
+  endtask
+
+  // Shift-mode style: test_mode and scan_en high, every gate must pass every scan_clk edge. The block is
+  // first brought out of reset on scan_clk, where every gate must be closed with scan_en low.
+  task automatic shift_mode_gates();
+    int faults = gate_faults;
+    bus_acquire();
+    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b0);
+    #20;
+    test_mode = 1'b1;
+    scan_running = 1;
+    #(8.0 * scan_period);
+    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b1);
+    repeat (200) @(posedge scan_clk);
+    #(HOLD_NS);
+    gates_closed_core = 1;
+    gates_closed_fe = 1;
+    repeat (20) @(posedge scan_clk);
+    #(HOLD_NS);
+    gates_closed_core = 0;
+    gates_closed_fe = 0;
+    check(gate_faults == faults, "test mode: a gate passed scan_clk with the block idle and scan_en low");
+    scan_en = 1'b1;
+    gates_forced = 1;
+    repeat (20) @(posedge scan_clk);
+    #(HOLD_NS);
+    gates_forced = 0;
+    scan_en = 1'b0;
+    #(HOLD_NS);
+    check(gate_faults == faults, $sformatf("shift mode: %0d gates did not pass every scan_clk edge", gate_faults - faults));
+
+    // back to functional mode
+    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b0);
+    #(4.0 * scan_period);
+    test_mode = 1'b0;
+    scan_running = 0;
+    #20;
+    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b1);
+    bus_release();
+    wait_all_idle(2000.0, "after shift mode");
+    check_core_reset("after shift mode");
+    restore_walk_step();
+  endtask
+
+  task automatic test_gating();
+    int armed_round = phase_length(0, "GATE");
+    check(gate_monitors[0] == CHANNELS + 2 && gate_monitors[1] == CHANNELS && gate_monitors[2] == 8 * CHANNELS,
+          $sformatf("gate monitors bound: %0d clk_core, %0d clk_fe, %0d FIFO entry", gate_monitors[0], gate_monitors[1],
+                    gate_monitors[2]));
+    expect_gates_closed(0, "idle after the first reset");
+
+    run_round(0, armed_round, "GATE");
+    settle_records(3000.0, "gating frames");
+    expect_gates_closed(0, "idle after a round of frames");
+
+    // armed and idle: only the front-end gates run
+    for (int frame = armed_round; frame < frame_total; frame++) expect_phase(frame, "GATA");
+    in_parallel(armed_round, CHANNELS, DO_CONFIGURE);
+    in_parallel(armed_round, CHANNELS, DO_ARM);
+    expect_gates_closed(1, "every channel armed and idle");
+    in_parallel(armed_round, CHANNELS, DO_DRIVE);
+    in_parallel(armed_round, CHANNELS, DO_STOP);
+    in_parallel(armed_round, CHANNELS, DO_FINISH);
+    settle_records(3000.0, "armed frames");
+    expect_gates_closed(0, "idle after the armed frames");
+
+    // after each reset
+    bus_acquire();
+    pulse_reset(RESET_FE, 16.0);
+    bus_release();
+    wait_all_idle(2000.0, "after rst_fe_n");
+    expect_gates_closed(0, "idle after rst_fe_n");
+    bus_acquire();
+    pulse_reset(RESET_AHB, 16.0);
+    bus_release();
+    repeat (4) @(posedge hclk);
+    expect_gates_closed(0, "idle after rst_ahb_n");
+    bus_acquire();
+    pulse_reset(RESET_CORE, 16.0);
+    bus_release();
+    wait_all_idle(2000.0, "after rst_core_n");
+    expect_gates_closed(0, "idle after rst_core_n");
+    restore_walk_step();
+
+    shift_mode_gates();
+    expect_gates_closed(0, "idle after shift mode");
   endtask
 
   // TEST: SUSTAINED WORKLOAD
@@ -1916,7 +2223,7 @@ module quadrille_hist_tb;
   initial begin
     wait (setup_done);
     if (!(test_name inside {"traffic", "hits", "forward", "review", "bus", "backpressure", "reset_alone",
-                            "reset_together", "reset_handshake", "workload"})) begin
+                            "reset_together", "reset_handshake", "workload", "gating"})) begin
       fail({"unknown test ", test_name});
       test_done = 1;
     end
@@ -1998,6 +2305,14 @@ module quadrille_hist_tb;
     wait (setup_done);
     if (test_name == "workload") begin
       test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "gating") begin
+      test_gating();
       test_done = 1;
     end
   end

@@ -2,14 +2,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-OUT=build/tb
+OUT=${TB_OUT:-build/tb}
 mkdir -p "$OUT"
 # The macro and cell models stand in for what sign-off takes from the kit and its [[macro]] entries.
 RTL="$(ls rtl/models/cells/*.sv rtl/models/*.sv) $(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
 
 # VERILATOR BENCH
-verilator --binary --timing -j 4 -Wno-fatal --top-module quadrille_hist_tb -Mdir "$OUT/obj" \
-  $RTL tb/quadrille_hist_tb.sv > "$OUT/build.log" 2>&1 || { tail -20 "$OUT/build.log"; exit 1; }
+# The gate monitors take part only in the runs of the extra bench, which read their flags.
+verilator --binary --timing -j 2 -Wno-fatal --top-module quadrille_hist_tb -Mdir "$OUT/obj" \
+  $RTL tb/quadrille_hist_tb.sv tb/quadrille_hist_gates.sv > "$OUT/build.log" 2>&1 || { tail -20 "$OUT/build.log"; exit 1; }
 
 status=0
 while read -r plusargs; do
@@ -35,6 +36,8 @@ done <<'RUNS'
 +test=reset_together +seed=4
 +test=reset_handshake
 +test=workload
++test=gating
++test=backpressure +bus_period_ps=7000
 RUNS
 
 # FOUR-STATE CHECK
