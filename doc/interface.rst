@@ -246,9 +246,9 @@ never interleave.
 
 A record is one AXI4-Stream beat. ``m_axis_tvalid``, once high, stays high
 with ``m_axis_tdata`` and ``m_axis_tlast`` stable until ``m_axis_tready`` is
-seen high. Up to 64 records wait inside the block. When they are all taken,
-the readout of later frames stops until the stream takes records again;
-nothing is lost.
+seen high. Up to 66 records wait inside the block, 64 in the return queue and
+two in the output buffer. When they are all taken, the readout of later frames
+stops until the stream takes records again; nothing is lost.
 
 Channel states
 --------------
@@ -330,7 +330,17 @@ for the clock gates to open and one edge for the synchronous resets).
        BOUNDARY2). Frames in progress continue with the configuration they
        captured at ARM, and their records are sent.
 
-While ``rst_fe_n`` is low no event is taken. From the second ``hclk`` edge
+While ``rst_fe_n`` is low no event is taken. After it rises, the ``clk_fe``
+side leaves reset on the second rising edge of ``clk_fe``, and the armed level
+then needs two more edges through its synchronizer and one into the capture
+register. The first event that can be taken is therefore the one sampled at
+the fifth rising edge of ``clk_fe`` after the release. It is taken when the
+channel's ARM was accepted before the third of those edges, and no event
+sampled earlier is ever taken. ``rst_core_n`` reaches ``clk_fe`` through the
+same two stages, but after it a channel can be armed only once CLEARING has
+ended. ``rst_ahb_n`` does not stop an armed channel from taking events.
+
+From the second ``hclk`` edge
 after ``rst_ahb_n`` falls, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 until
 the bus interface leaves reset. While ``rst_core_n`` is low
 ``m_axis_tvalid`` is 0. A bus access that needs the core end (every register
@@ -472,11 +482,13 @@ Accesses that meet
    * - write to ``RANGE_START``, ``BIN_SHIFT``, ``WEIGHTS``, ``BOUNDARY01``,
        ``BOUNDARY2`` or ``WALK_OFFSETc`` of a channel that is not IDLE
      - ERROR, nothing changes
-   * - ``WALK_TABLE`` access while a channel's walk lookup runs
-     - the lookup goes first; the access waits and then completes. A write
-       is seen by lookups that start after its response. Software should not
-       change the table while a channel is in READOUT, since a frame may then
-       use either value.
+   * - ``WALK_TABLE`` access in the core cycle of a class-3 walk lookup
+     - the lookup reads the table first, with the entries as they were before
+       the access. The access waits that one core cycle and then completes
+       with its own entry. Nothing else in the walk stage delays a table
+       access. A write is seen by lookups that start after its response.
+       Software should not change the table while a channel is in READOUT,
+       since a frame may then use either value.
    * - ``WALK_STEP`` write while a channel is in READOUT
      - that frame's update uses the old or the new step; the order is free
    * - ARM or STOP during any reset

@@ -273,6 +273,13 @@ idle value, since it holds its value while the gate is closed. Every SRAM
 access that has been issued completes before its gate closes. The enable path
 has about 650 ps, derived under Margins.
 
+A gate is open only while its channel is armed or its work is pending. Once
+the block is idle, with every channel IDLE or ARMED, no event offered, no bus
+access in progress and no record waiting in the stream, every gate is closed
+within 16 cycles of its own clock. The clk_fe gate of an armed channel is the
+one exception, and it passes every edge. With ``scan_en`` high every gate
+passes every edge of its clock.
+
 ==========  ===============================================  ==============================================
 gate        term                                             needed because
 ==========  ===============================================  ==============================================
