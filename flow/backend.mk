@@ -41,30 +41,73 @@ $(BUILD)/7_eco.odb: $(STAMPS)/7_eco.sha256
 	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
 
 # TRUNK REPORT
-# One session a corner. Every corner is reported before the target fails.
+# One session for each corner and mode, two at a time on one thread each. The
+# summary merges the records that the sessions leave, and fails on a failed or
+# missing session or section.
+TRUNK_SESSIONS = SS:func TT:func FF:func SS:shift TT:shift FF:shift
+TRUNK_JOBS ?= 2
+
 define trunk_report
-	@mkdir -p $(LOGS)
-	@status=0; for corner in SS FF; do \
-	  log=$(LOGS)/trunk_$(1)_$$corner.log; \
-	  if TRUNK_ODB=$(2) TRUNK_CORNER=$$corner $(OPENROAD) scripts/trunk_report.tcl > $$log 2>&1; then \
-	    echo "trunk report $(1) $$corner: pass"; \
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@rm -f $(3) $(BUILD)/reports/trunk_$(basename $(notdir $(2)))_*.data
+	@printf '%s\n' $(TRUNK_SESSIONS) | xargs -P $(TRUNK_JOBS) -I @ sh -c \
+	  'corner=$${1%:*}; mode=$${1#*:}; log=$(LOGS)/trunk_$(1)_$${corner}_$$mode.log; \
+	  FLOW_THREADS=1 TRUNK_ODB=$(2) TRUNK_CORNER=$$corner TRUNK_MODE=$$mode $(OPENROAD) scripts/trunk_report.tcl > $$log 2>&1; \
+	  echo $$? > $$log.status' sh @
+	@status=0; for session in $(TRUNK_SESSIONS); do \
+	  corner=$${session%:*}; mode=$${session#*:}; log=$(LOGS)/trunk_$(1)_$${corner}_$$mode.log; \
+	  if [ "$$(cat $$log.status)" = 0 ]; then \
+	    echo "trunk report $(1) $$corner $$mode: pass"; \
 	  else \
-	    echo "trunk report $(1) $$corner: failed"; grep '^FAIL' $$log || tail -5 $$log; status=1; \
+	    echo "trunk report $(1) $$corner $$mode: failed ($$log)"; grep -q '^FAIL' $$log || tail -5 $$log; status=1; \
 	  fi; \
-	done; exit $$status
+	done; \
+	log=$(LOGS)/trunk_$(1)_summary.log; \
+	TRUNK_ODB=$(2) TRUNK_SUMMARY=$(3) $(OPENROAD) scripts/trunk_report.tcl > $$log 2>&1 || status=1; \
+	if [ -s $(3) ]; then echo; cat $(3); else tail -5 $$log; status=1; fi; \
+	exit $$status
 endef
 
 trunk-report: $(BUILD)/6_final.gds
-	$(call trunk_report,final,$(BUILD)/6_final.odb)
+	$(call trunk_report,final,$(BUILD)/6_final.odb,$(BUILD)/reports/trunk_report.rpt)
 
 trunk-report-cts: $(BUILD)/5_cts.odb
-	$(call trunk_report,cts,$(BUILD)/5_cts.odb)
+	$(call trunk_report,cts,$(BUILD)/5_cts.odb,$(BUILD)/reports/trunk_report_cts.rpt)
 
-# Each tests/cases/trunk_RULE.tcl breaks one limit of the trunk report on the
-# built tree, and the report must fail for that rule.
+# Each tests/cases/trunk_RULE.tcl breaks one rule of the trunk report on the
+# built tree, and the report must fail for that rule. The cases run at TT,
+# where every rule applies. A rule counts only with a line that the unchanged
+# tree does not give, since the tree at placement parasitics can already fail
+# slew there.
+TRUNK_CASES = $(wildcard tests/cases/trunk_*.tcl)
+
 check-trunk-bad: export TRUNK_ODB = $(BUILD)/5_cts.odb
+check-trunk-bad: export TRUNK_CORNER = TT
 check-trunk-bad: $(BUILD)/5_cts.odb
-	$(call reject_cases,trunk,TRUNK_CASE,scripts/trunk_report.tcl)
+	@mkdir -p $(LOGS)
+	@printf '%s\n' trunk_unchanged $(TRUNK_CASES) | xargs -P $(TRUNK_JOBS) -I @ sh -c \
+	  'log=$(LOGS)/case_$$(basename $$1 .tcl).log; \
+	  if [ $$1 != trunk_unchanged ]; then export TRUNK_CASE=$$1; fi; \
+	  FLOW_THREADS=1 $(OPENROAD) scripts/trunk_report.tcl > $$log 2>&1; echo $$? > $$log.status' sh @
+	@status=0; unchanged=$(LOGS)/case_trunk_unchanged.log; \
+	if ! grep -q '^session time' $$unchanged; then \
+	  echo "unchanged tree: no report"; tail -5 $$unchanged; exit 1; \
+	fi; \
+	grep '^FAIL' $$unchanged > $$unchanged.fail; \
+	echo "unchanged tree: $$(if [ -s $$unchanged.fail ]; then head -1 $$unchanged.fail | cut -c1-150; else echo PASS; fi)"; \
+	for case in $(TRUNK_CASES); do \
+	  rule=$$(basename $$case .tcl); rule=$${rule#trunk_}; log=$(LOGS)/case_trunk_$$rule.log; \
+	  line=$$(grep "^FAIL $$rule:" $$log | grep -vxF -f $$unchanged.fail | head -1); \
+	  if [ "$$(cat $$log.status)" = 0 ]; then \
+	    echo "$$case: accepted, but it breaks $$rule"; status=1; \
+	  elif [ -n "$$line" ]; then \
+	    echo "$$case: rejected ($$(echo "$$line" | cut -c1-150))"; \
+	  elif grep -q "^FAIL $$rule:" $$log; then \
+	    echo "$$case: rejected for $$rule, but no more than the unchanged tree"; status=1; \
+	  else \
+	    echo "$$case: rejected, but not for $$rule"; tail -5 $$log; status=1; \
+	  fi; \
+	done; exit $$status
 
 # LAYOUT PICTURE
 picture: $(BUILD)/6_final.gds

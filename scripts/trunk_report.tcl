@@ -5,24 +5,250 @@ source flow/backend.tcl
 set insertion_limit 350.0                ;# ps, gates included
 set skew_limit 80.0                      ;# ps, every sink of a domain
 set gate_level_limit 2                   ;# buffers between a root and its regional gates
+set slew_limit 60.0                      ;# ps, every pin of the clock trees
+set slew_corner TT                       ;# the one corner where slew fails the report
+set worst_pin_count 8
+
+set corners {SS TT FF}
+set modes {func shift}
 
 set odb $build_dir/6_final.odb
 if {[info exists ::env(TRUNK_ODB)]} {
   set odb $::env(TRUNK_ODB)
 }
+set stage [file rootname [file tail $odb]]
+
+proc record_file {corner mode} {
+  return [file join $::report_dir trunk_${::stage}_${corner}_$mode.data]
+}
+
+proc read_record {file} {
+  set channel [open $file]
+  set record [read $channel]
+  close $channel
+  return $record
+}
+
+# SUMMARY
+# With TRUNK_SUMMARY set, no design is read. The records that the sessions of
+# this stage left are merged into that file, and a session or a section that
+# is missing fails the summary.
+if {[info exists ::env(TRUNK_SUMMARY)]} {
+  set records {}
+  set failures {}
+  foreach mode $modes {
+    foreach corner $corners {
+      set file [record_file $corner $mode]
+      if {![file exists $file]} {
+        lappend failures "section: no record of the $corner $mode session"
+        continue
+      }
+      set record [read_record $file]
+      if {[catch {dict size $record}] || ![dict exists $record failures] || ![dict exists $record seconds]} {
+        lappend failures "section: the record of the $corner $mode session is incomplete"
+        continue
+      }
+      dict set records $corner $mode $record
+      foreach failure [dict get $record failures] {
+        lappend failures "$failure ($corner $mode)"
+      }
+      set sections [expr {$mode eq "func" ? {domains gates slew} : {slew}}]
+      foreach section $sections {
+        if {![dict exists $record $section] || ![llength [dict get $record $section]]} {
+          lappend failures "section: the $corner $mode session has no $section table"
+        }
+      }
+      if {$mode eq "func" && [dict exists $record domains]} {
+        foreach clock [dict keys $clock_roots] {
+          if {![dict exists $record domains $clock]} {
+            lappend failures "section: the $corner $mode session has no $clock domain"
+          }
+        }
+      }
+    }
+  }
+
+  set parasitics {}
+  dict for {corner by_mode} $records {
+    dict for {mode record} $by_mode {
+      lappend parasitics [dict get $record parasitics]
+    }
+  }
+  set parasitics [string map {_ " "} [join [lsort -unique $parasitics] ", "]]
+
+  set lines {}
+  lappend lines "trunk report $stage, $parasitics parasitics, corners [join $corners {, }] in modes [join $modes { and }]"
+  lappend lines [format "limits: insertion %.0f ps and skew %.0f ps per domain, gates at most %d buffers below the root, clock-tree pin slew %.0f ps at %s" \
+    $insertion_limit $skew_limit $gate_level_limit $slew_limit $slew_corner]
+
+  # Domains and gates, functional mode
+  set header [format "%-10s %6s" domain sinks]
+  foreach corner $corners {
+    append header [format " %13s" "${corner}_ins/skew"]
+  }
+  lappend lines "" $header
+  foreach clock [dict keys $clock_roots] {
+    set line ""
+    set sinks -
+    foreach corner $corners {
+      set cell -
+      if {[dict exists $records $corner func domains $clock]} {
+        set domain [dict get $records $corner func domains $clock]
+        set sinks [dict get $domain sinks]
+        set cell [format "%.1f/%.1f" [dict get $domain insertion] [dict get $domain skew]]
+      }
+      append line [format " %13s" $cell]
+    }
+    lappend lines [format "%-10s %6s" $clock $sinks]$line
+  }
+
+  set header [format "%-22s %6s" gate levels]
+  foreach corner $corners {
+    append header [format " %8s" ${corner}_ps]
+  }
+  lappend lines "" $header
+  set gate_names {}
+  foreach corner $corners {
+    if {[dict exists $records $corner func gates]} {
+      lappend gate_names {*}[dict keys [dict get $records $corner func gates]]
+    }
+  }
+  foreach name [lsort -dictionary -unique $gate_names] {
+    set levels -
+    set line ""
+    foreach corner $corners {
+      set cell -
+      if {[dict exists $records $corner func gates $name]} {
+        lassign [dict get $records $corner func gates $name] levels latency
+        set cell [format %.1f $latency]
+      }
+      append line [format " %8s" $cell]
+    }
+    lappend lines [format "%-22s %6s" $name $levels]$line
+  }
+
+  # Clock-tree pin slew, every mode
+  set over_label over_[format %.0f $slew_limit]
+  lappend lines "" [format "%-6s %-6s %6s %9s %8s %-9s %-40s %s" mode corner pins worst_ps $over_label result "$over_label by kind" "worst pin"]
+  foreach mode $modes {
+    foreach corner $corners {
+      if {![dict exists $records $corner $mode slew pins]} {
+        lappend lines [format "%-6s %-6s %6s %9s %8s %-9s %-40s %s" $mode $corner - - - missing - -]
+        continue
+      }
+      set slew [dict get $records $corner $mode slew]
+      set kinds {}
+      foreach kind {mux buffer gate register sram other} {
+        if {[dict exists $slew over_by_kind $kind]} {
+          lappend kinds "[dict get $slew over_by_kind $kind] $kind"
+        }
+      }
+      set kinds [join $kinds ", "]
+      lappend lines [format "%-6s %-6s %6d %9.1f %8d %-9s %-40s %s" $mode $corner [dict get $slew pins] \
+        [dict get $slew worst] [dict get $slew over] [dict get $slew result] $kinds [dict get $slew worst_pin]]
+    }
+  }
+  set shown {}
+  foreach mode $modes {
+    if {![dict exists $records $slew_corner $mode slew top]} continue
+    set top [lrange [dict get $records $slew_corner $mode slew top] 0 4]
+    if {$top eq $shown} {
+      lappend lines "" "worst pins, $mode $slew_corner: as above"
+      continue
+    }
+    set shown $top
+    lappend lines "" "worst pins, $mode $slew_corner" [format "%8s  %-74s %-52s %s" slew_ps pin driver net]
+    foreach entry $top {
+      lassign $entry slew pin kind driver net
+      lappend lines [format "%8.1f  %-74s %-52s %s" $slew $pin $driver $net]
+    }
+  }
+
+  lappend lines "" [format "%-6s %-6s %-14s %8s %s" corner mode parasitics seconds result]
+  foreach mode $modes {
+    foreach corner $corners {
+      if {[dict exists $records $corner $mode]} {
+        set record [dict get $records $corner $mode]
+        set result [expr {[llength [dict get $record failures]] ? "fail" : "pass"}]
+        lappend lines [format "%-6s %-6s %-14s %8d %s" $corner $mode [dict get $record parasitics] [dict get $record seconds] $result]
+      } else {
+        lappend lines [format "%-6s %-6s %-14s %8s %s" $corner $mode - - missing]
+      }
+    }
+  }
+
+  lappend lines ""
+  foreach failure $failures {
+    lappend lines "FAIL $failure"
+  }
+  if {![llength $failures]} {
+    lappend lines PASS
+  }
+  set channel [open $::env(TRUNK_SUMMARY) w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+  exit [expr {[llength $failures] > 0}]
+}
+
+# SESSION
+# One corner and one mode a session. Skew, insertion and gates are judged in
+# the functional mode, clock-pin slew in both.
+set session_start [clock seconds]
 set corner SS
 if {[info exists ::env(TRUNK_CORNER)]} {
   set corner $::env(TRUNK_CORNER)
 }
+set mode func
+if {[info exists ::env(TRUNK_MODE)]} {
+  set mode $::env(TRUNK_MODE)
+}
+if {$corner ni $corners || $mode ni $modes} {
+  puts "FAIL session: corner $corner and mode $mode are not among [join $corners /] and [join $modes /]"
+  exit 1
+}
+
+set name trunk_${stage}_${corner}_$mode
+set record_name [record_file $corner $mode]
+if {[info exists ::env(TRUNK_CASE)]} {
+  set name ${name}_[file rootname [file tail $::env(TRUNK_CASE)]]
+  set record_name [file join $report_dir $name.data]
+}
+file delete $record_name
 
 load_corner $corner $odb
-read_sdc_checked constraints/func.sdc
+read_sdc_checked constraints/$mode.sdc
 set_parasitics_and_layers
 set_wire_rc -clock -layer M5
 
 if {[info exists ::env(TRUNK_CASE)]} {
   puts "case $::env(TRUNK_CASE)"
   source $::env(TRUNK_CASE)
+}
+
+set failures {}
+set lines {}
+set record [dict create corner $corner mode $mode]
+
+# The report and the record are written on every way out, so the summary can
+# tell a failed session from a missing one.
+proc close_session {} {
+  global lines failures record record_name name
+  dict set record failures $failures
+  dict set record seconds [expr {[clock seconds] - $::session_start}]
+  foreach failure $failures {
+    lappend lines "FAIL $failure"
+  }
+  if {![llength $failures]} {
+    lappend lines PASS
+  }
+  lappend lines "session time [dict get $record seconds] s"
+  write_report $name.rpt [join $lines \n]
+  puts [join $lines \n]
+  set channel [open $record_name w]
+  puts $channel $record
+  close $channel
+  exit [expr {[llength $failures] > 0}]
 }
 
 # PARASITICS
@@ -40,19 +266,27 @@ foreach net [[ord::get_db_block] getNets] {
     set parasitics global_route
   }
 }
-switch $parasitics {
-  extracted {
-    file mkdir $build_dir/objects
-    extract_for_corners $build_dir/objects/trunk_$corner.spef
+dict set record parasitics $parasitics
+lappend lines "trunk report: $stage, corner $corner, mode $mode, [string map {_ " "} $parasitics] parasitics"
+set status [catch {
+  switch $parasitics {
+    extracted {
+      file mkdir $build_dir/objects
+      extract_for_corners $build_dir/objects/${name}.spef
+    }
+    global_route {
+      estimate_parasitics -global_routing
+    }
+    default {
+      estimate_parasitics -placement
+    }
   }
-  global_route {
-    estimate_parasitics -global_routing
-  }
-  default {
-    estimate_parasitics -placement
-  }
+  report_wns > /dev/null
+} message]
+if {$status} {
+  lappend failures "parasitics: no $parasitics parasitics could be read ([lindex [split $message \n] 0])"
+  close_session
 }
-report_wns > /dev/null
 
 # Latencies without wire delay once passed this report, so a session whose
 # wires are not annotated stops here.
@@ -61,19 +295,21 @@ if {$parasitics ne "placement"} {
   report_parasitic_annotation
   set annotation [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    puts "FAIL parasitics: the annotation report could not be read"
-    exit 1
+    lappend failures "parasitics: the annotation report could not be read"
+    close_session
   }
   set drivers [llength [[ord::get_db_block] getNets]]
   if {$unannotated > 0.02 * $drivers} {
-    puts "FAIL parasitics: $unannotated of $drivers nets carry no $parasitics parasitics"
-    exit 1
+    lappend failures "parasitics: $unannotated of $drivers nets carry no $parasitics parasitics"
+    close_session
   }
 }
 
 # REGIONS
 # A region is everything below one gate of a root, through the gates inside
-# it, and the ungated part of each root.
+# it, and the ungated part of each root. The plan places one clk_core gate per
+# channel plus readout and output, and one clk_fe gate per channel, at the
+# roots.
 proc buffer_levels {gate} {
   set levels 0
   set net [[$gate findITerm CLK] getNet]
@@ -92,91 +328,253 @@ proc buffer_levels {gate} {
   }
 }
 
-set failures {}
-set region_lines [list [format "%-10s %-16s %6s %8s %7s %8s %8s %8s %8s" clock region levels gate_ps sinks min_ps mean_ps max_ps skew_ps]]
+set channels {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^channel\[(\d+)\]\.u_channel\.} [plain_name [$inst getName]] -> channel] && $channel ni $channels} {
+    lappend channels $channel
+  }
+}
+set planned_gates [dict create clk_core {readout output} clk_fe {} hclk {}]
+foreach channel [lsort -integer $channels] {
+  dict lappend planned_gates clk_core channel$channel
+  dict lappend planned_gates clk_fe fe_channel$channel
+}
+
+set region_lines [list [format "%-10s %-16s %6s %8s %7s %8s %8s %12s %8s" clock region levels gate_ps sinks min_ps mean_ps insertion_ps skew_ps]]
 set domain_lines [list [format "%-10s %7s %13s %8s %8s" clock sinks insertion_ps skew_ps result]]
+if {$mode eq "func"} {
+  foreach {clock root_name} $clock_roots {
+    set root [root_inst $clock]
+    if {$root eq "NULL"} {
+      lappend failures "structure: no root $root_name for $clock"
+      continue
+    }
+    set root_net [output_net $root]
+    set ungated [tree_walk $root_net]
+    set regions [list ungated [dict create gate "" sinks [dict get $ungated sinks]]]
+    set gates [lmap gate [dict get $ungated gates] {list [gate_region $gate] $gate}]
+    foreach pair [lsort -dictionary -index 0 $gates] {
+      lassign $pair region gate
+      lappend regions $region [dict create gate $gate sinks [dict get [tree_walk [output_net $gate] 1] sinks]]
+    }
+    set found [lrange [dict keys $regions] 1 end]
+    foreach region [dict get $planned_gates $clock] {
+      if {$region ni $found} {
+        lappend failures "structure: $clock has no $region gate at its root"
+      }
+    }
+    foreach region $found {
+      if {$region ni [dict get $planned_gates $clock]} {
+        lappend failures "structure: $clock has a gate $region at its root that the plan does not place"
+      }
+    }
+
+    set domain_values {}
+    foreach {region entry} $regions {
+      set values [latencies [dict get $entry sinks]]
+      lappend domain_values {*}$values
+      set s [statistics $values]
+      set gate [dict get $entry gate]
+      if {$gate eq ""} {
+        set levels -
+        set gate_latency -
+      } else {
+        set levels [buffer_levels $gate]
+        set gate_latency [format %.1f [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]]
+        dict set record gates "$clock $region" [list $levels $gate_latency]
+        if {$levels > $gate_level_limit} {
+          lappend failures "levels: $clock $region gate is $levels buffers below the root"
+        }
+      }
+      if {[dict get $s count] == 0} {
+        if {$region ne "ungated"} {
+          lappend failures "structure: $clock $region has no sinks"
+        }
+        continue
+      }
+      lappend region_lines [format "%-10s %-16s %6s %8s %7d %8.1f %8.1f %12.1f %8.1f" $clock $region $levels $gate_latency \
+        [dict get $s count] [dict get $s min] [dict get $s mean] [dict get $s max] [expr {[dict get $s max] - [dict get $s min]}]]
+    }
+
+    set s [statistics $domain_values]
+    if {[dict get $s count] == 0} {
+      lappend failures "structure: $clock has no sinks"
+      continue
+    }
+    set insertion [dict get $s max]
+    set skew [expr {[dict get $s max] - [dict get $s min]}]
+    set result pass
+    if {$insertion > $insertion_limit} {
+      lappend failures [format "insertion: %s %.1f ps over %.0f ps" $clock $insertion $insertion_limit]
+      set result fail
+    }
+    if {$skew > $skew_limit} {
+      lappend failures [format "skew: %s %.1f ps over %.0f ps" $clock $skew $skew_limit]
+      set result fail
+    }
+    dict set record domains $clock [dict create sinks [dict get $s count] insertion $insertion skew $skew]
+    lappend domain_lines [format "%-10s %7d %13.1f %8.1f %8s" $clock [dict get $s count] $insertion $skew $result]
+  }
+}
+
+# CLOCK-PIN SLEW
+# Every pin on the clock nets of each tree, drivers and loads, from the root
+# mux input of this mode's clock through buffers, inverters and gates down to
+# the register and SRAM clock pins.
+proc pin_kind {iterm} {
+  set inst [$iterm getInst]
+  if {[is_clock_buffer $inst]} {
+    return buffer
+  }
+  if {[is_clock_gate $inst]} {
+    return gate
+  }
+  if {[$inst getName] in [dict values $::clock_roots]} {
+    return mux
+  }
+  if {[[$inst getMaster] isBlock]} {
+    return sram
+  }
+  if {[[$iterm getMTerm] getName] eq "CLK"} {
+    return register
+  }
+  return other
+}
+
+# Pins counted for an earlier tree are left out, because in shift mode the
+# scan_clk net and any buffer on it feed all three roots.
+proc tree_pins {net root} {
+  set pins {}
+  set queue [list $net]
+  set visited {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $visited $net]} continue
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      set kind [pin_kind $iterm]
+      if {$kind eq "mux" && [$iterm getInst] ne $root} continue
+      if {![dict exists $::counted_pins $iterm]} {
+        dict set ::counted_pins $iterm 1
+        lappend pins [list $iterm $kind]
+      }
+      if {[$iterm isOutputSignal] || $kind ni {mux buffer gate}} continue
+      if {$kind ne "gate" || [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend queue [output_net [$iterm getInst]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc count_over {values} {
+  set over 0
+  foreach value $values {
+    if {$value > $::slew_limit} {
+      incr over
+    }
+  }
+  return $over
+}
+
+proc net_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [plain_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  }
+  foreach bterm [$net getBTerms] {
+    return "port [$bterm getName]"
+  }
+  return -
+}
+
+set measured {}
+set counted_pins {}
+set over_by_kind {}
+set slew_lines [list [format "%-10s %-9s %6s %9s %8s" tree kind pins worst_ps over_[format %.0f $slew_limit]]]
 foreach {clock root_name} $clock_roots {
   set root [root_inst $clock]
   if {$root eq "NULL"} {
     lappend failures "structure: no root $root_name for $clock"
     continue
   }
-  set root_net [output_net $root]
-  set ungated [tree_walk $root_net]
-  set regions [list ungated [dict create gate "" sinks [dict get $ungated sinks]]]
-  foreach gate [dict get $ungated gates] {
-    lappend regions [gate_region $gate] [dict create gate $gate sinks [dict get [tree_walk [output_net $gate] 1] sinks]]
+  set source [expr {$mode eq "func" ? $clock : "scan_clk"}]
+  set port [[ord::get_db_block] findBTerm $source]
+  set pins {}
+  if {$port ne "NULL"} {
+    set pins [tree_pins [$port getNet] $root]
   }
-
-  set domain_values {}
-  foreach {region entry} $regions {
-    set values [latencies [dict get $entry sinks]]
-    lappend domain_values {*}$values
-    set s [statistics $values]
-    set gate [dict get $entry gate]
-    if {$gate eq ""} {
-      set levels -
-      set gate_latency -
-    } else {
-      set levels [buffer_levels $gate]
-      set gate_latency [format %.1f [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]]
-      if {$levels > $gate_level_limit} {
-        lappend failures "levels: $clock $region gate is $levels buffers below the root"
-      }
-    }
-    if {[dict get $s count] == 0} {
-      if {$region ne "ungated"} {
-        lappend failures "structure: $clock $region has no sinks"
-      }
-      continue
-    }
-    lappend region_lines [format "%-10s %-16s %6s %8s %7d %8.1f %8.1f %8.1f %8.1f" $clock $region $levels $gate_latency \
-      [dict get $s count] [dict get $s min] [dict get $s mean] [dict get $s max] [expr {[dict get $s max] - [dict get $s min]}]]
-  }
-
-  set s [statistics $domain_values]
-  if {[dict get $s count] == 0} {
-    lappend failures "structure: $clock has no sinks"
+  if {[lsearch -exact -index 1 $pins mux] < 0} {
+    lappend failures "structure: $source does not reach the $clock root mux"
     continue
   }
-  set insertion [dict get $s max]
-  set skew [expr {[dict get $s max] - [dict get $s min]}]
-  set result pass
-  if {$insertion > $insertion_limit} {
-    lappend failures [format "insertion: %s %.1f ps over %.0f ps" $clock $insertion $insertion_limit]
-    set result fail
+
+  set by_kind {}
+  set unmeasured 0
+  foreach entry $pins {
+    lassign $entry iterm kind
+    set slew [get_property [sta_pin $iterm] slew_max]
+    if {![string is double -strict $slew] || $slew < 0.0 || $slew > 1.0e6} {
+      incr unmeasured
+      continue
+    }
+    dict lappend by_kind $kind $slew
+    lappend measured [list $slew $iterm $kind]
+    if {$slew > $slew_limit} {
+      dict incr over_by_kind $kind
+    }
   }
-  if {$skew > $skew_limit} {
-    lappend failures [format "skew: %s %.1f ps over %.0f ps" $clock $skew $skew_limit]
-    set result fail
+  if {$unmeasured} {
+    lappend failures "slew: $unmeasured pins of the $clock tree have no slew in $mode mode"
   }
-  lappend domain_lines [format "%-10s %7d %13.1f %8.1f %8s" $clock [dict get $s count] $insertion $skew $result]
+  foreach kind {mux buffer gate register sram other} {
+    if {![dict exists $by_kind $kind]} continue
+    set values [dict get $by_kind $kind]
+    lappend slew_lines [format "%-10s %-9s %6d %9.1f %8d" $clock $kind [llength $values] \
+      [tcl::mathfunc::max {*}$values] [count_over $values]]
+  }
+}
+
+set measured [lsort -real -decreasing -index 0 $measured]
+set over [count_over [lmap entry $measured {lindex $entry 0}]]
+set top {}
+foreach entry [lrange $measured 0 [expr {$worst_pin_count - 1}]] {
+  lassign $entry slew iterm kind
+  set pin [plain_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set net [$iterm getNet]
+  lappend top [list $slew $pin $kind [net_driver $net] [plain_name [$net getName]]]
+}
+if {![llength $measured]} {
+  lappend failures "structure: no clock-tree pins found in $mode mode"
+} else {
+  lassign [lindex $top 0] worst worst_pin
+  set result reported
+  if {$corner eq $slew_corner} {
+    set result pass
+    if {$over > 0} {
+      set result fail
+      lappend failures [format "slew: %d of %d clock-tree pins over %.0f ps, worst %.1f ps at %s" \
+        $over [llength $measured] $slew_limit $worst $worst_pin]
+    }
+  }
+  dict set record slew [dict create pins [llength $measured] worst $worst worst_pin $worst_pin over $over \
+    over_by_kind $over_by_kind result $result top $top]
 }
 
 # REPORT
-set stage [file rootname [file tail $odb]]
-set name trunk_${stage}_$corner
-if {[info exists ::env(TRUNK_CASE)]} {
-  set name ${name}_[file rootname [file tail $::env(TRUNK_CASE)]]
-}
-set lines {}
-lappend lines "trunk report: $stage, corner $corner, [string map {_ " "} $parasitics] parasitics"
 lappend lines "latency is the late rising clock arrival at each pin; sinks are register and SRAM clock pins"
-lappend lines [format "limits: insertion %.0f ps, skew %.0f ps, gates at most %d buffers below the root" \
-  $insertion_limit $skew_limit $gate_level_limit]
+lappend lines [format "limits: insertion %.0f ps, skew %.0f ps, gates at most %d buffers below the root, clock-tree pin slew %.0f ps (fails at %s)" \
+  $insertion_limit $skew_limit $gate_level_limit $slew_limit $slew_corner]
 lappend lines ""
-lappend lines {*}$region_lines
+if {$mode eq "func"} {
+  lappend lines {*}$region_lines "" {*}$domain_lines ""
+}
+lappend lines "clock-pin slew: largest rising or falling transition at every pin of the trees"
+lappend lines {*}$slew_lines ""
+lappend lines [format "%8s  %-9s %-74s %-52s %s" slew_ps kind pin driver net]
+foreach entry $top {
+  lassign $entry slew pin kind driver net
+  lappend lines [format "%8.1f  %-9s %-74s %-52s %s" $slew $kind $pin $driver $net]
+}
 lappend lines ""
-lappend lines {*}$domain_lines
-lappend lines ""
-foreach failure $failures {
-  lappend lines "FAIL $failure"
-}
-if {![llength $failures]} {
-  lappend lines "PASS"
-}
-write_report $name.rpt [join $lines \n]
-puts [join $lines \n]
-if {[llength $failures]} {
-  exit 1
-}
+close_session
