@@ -45,7 +45,7 @@ $(STAMPS)/3_pdn.sha256: $(BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) "DESIGN FLOORPLAN POWER" "$(TOOLS)" flow/pdn.tcl $(COMMON) constraints/func.sdc $(BUILD)/2_floorplan.odb
 
 $(STAMPS)/4_place.sha256: $(BUILD)/3_pdn.odb FORCE
-	@$(STAMP) "DESIGN FLOORPLAN PLACEMENT" "$(TOOLS)" flow/place.tcl flow/scan_stitch.tcl $(COMMON) constraints/func.sdc $(BUILD)/3_pdn.odb
+	@$(STAMP) "DESIGN FLOORPLAN PLACEMENT SCAN" "$(TOOLS)" flow/place.tcl flow/scan_stitch.tcl $(COMMON) constraints/func.sdc $(BUILD)/3_pdn.odb
 
 # STAGES
 # Each stage reads the previous checkpoint and writes its own, with a log and
@@ -120,9 +120,12 @@ check-floorplan-bad: $(BUILD)/4_place.odb
 # SCAN SHIFT
 # A pattern is shifted through every chain of a netlist, the placed one unless
 # NETLIST names another (the chain list and the Liberty are taken from BUILD).
+# The clock tree stage orders the chains again, so a netlist from that stage
+# on is shifted with CHAINS=$(BUILD)/5_scan_chains.txt.
 NETLIST ?= $(BUILD)/4_place.v
+CHAINS ?= $(BUILD)/scan_chains.txt
 scan-sim: $(BUILD)/4_place.odb
-	scripts/scan_shift_sim $(NETLIST) --chains $(BUILD)/scan_chains.txt --lib $(BUILD)/lib
+	scripts/scan_shift_sim $(NETLIST) --chains $(CHAINS) --lib $(BUILD)/lib
 
 # The case skips one flop of a chain in a copy of the placed netlist, and the
 # simulation must reject it for a mismatch.
@@ -170,5 +173,5 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory trunk-report || status=1; \
 	$(MAKE) --no-print-directory idle-ratio || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
-	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/6_final.v CHAINS=$(BUILD)/5_scan_chains.txt || status=1; \
 	exit $$status

@@ -327,8 +327,14 @@ each set balanced within its domain. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``.
 
 Flops are swapped and stitched by location in OpenROAD by the project's own
-script. No chain ends on a synchronizer's first stage, to keep that stage's
-output free of the long route to a ``scan_out`` pin. In shift mode
+script after global placement, which fixes each chain's flops. Once the
+clock tree is built, each chain takes its flops again leaf by leaf: the flops
+of one leaf net follow each other, and the leaves follow each other by
+place. A shift step inside one leaf has no clock skew to cover, so only the
+steps between leaves can need hold buffers (4,317 such steps before and 856
+after, run cts-reorder). No chain ends on a synchronizer's first stage, and
+a first stage stays right before its second, to keep that stage's output
+free of the long route to a ``scan_out`` pin. In shift mode
 (``test_mode`` and ``scan_en`` at 1) the root muxes select ``scan_clk`` and
 ``scan_en`` holds every clock gate open. Shift runs at 100 MHz with the
 specification's 3.0 ns port budgets. The functional SDC defines ``clk_core``,
@@ -513,7 +519,26 @@ failing test, named in its commit message.
 Clock-path slew
 ---------------
 
-The constraints set no clock-path transition limit, so no own measurement of
-clock-path slew is made. Slew on clock nets is held by the sign-off
-electrical check against Liberty's limits like every other net, and the tree
-is built with the slew margin of the flow settings.
+Sign-off holds every register and SRAM clock pin to 60 ps at the typical
+corner. The constraints set no clock-path transition limit, so the SDC
+leaves the tree to the flow, and we build it to a tighter bar: 50 ps at the
+slow corner on every pin of every tree (buffers, gates, root muxes and clock
+pins). The slow corner's slew is the larger, so a tree that meets this has
+10 ps and the corner difference in hand at the typical corner, which covers
+the step from a placement or global-route estimate to the extracted wires
+(up to 15 ps on the leaf nets of run full-pass-b).
+
+The bar is applied in three places:
+
+* The tree builder characterizes its buffers up to the bar
+  (``configure_cts_characterization -max_slew``).
+* After the trees are built, and again on global routes before the clock
+  balance, every tree net whose slowest load is over the bar is mended at its
+  cause. A gate or root mux driving a long wire gets a buffer of the largest
+  size beside it, a far single load gets a buffer halfway, a buffer far from
+  its loads moves to their centre, a smaller buffer grows to BUFx12f, and a
+  BUFx12f whose slew comes from its load pins has its loads halved with a
+  buffer at the centre of each half. The SRAM clock pins hang on BUFx12f
+  buffers of their own.
+* The trunk report reads the slew at every tree pin on the final layout at
+  SS, TT and FF in both modes, and fails where a pin is over 60 ps at TT.

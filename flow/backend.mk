@@ -12,10 +12,10 @@ finish: $(BUILD)/6_final.gds
 eco: $(BUILD)/7_eco.odb
 
 $(STAMPS)/5_cts.sha256: $(BUILD)/4_place.odb FORCE
-	@$(STAMP) "DESIGN FLOORPLAN PLACEMENT" "$(TOOLS)" flow/cts.tcl $(BACKEND) $(COMMON) constraints/func.sdc $(BUILD)/4_place.odb
+	@$(STAMP) "DESIGN FLOORPLAN PLACEMENT CLOCK TREE SCAN" "$(TOOLS)" flow/cts.tcl $(BACKEND) $(COMMON) constraints/func.sdc $(BUILD)/4_place.odb
 
 $(STAMPS)/6_route.sha256: $(BUILD)/5_cts.odb FORCE
-	@$(STAMP) "DESIGN FLOORPLAN PLACEMENT" "$(TOOLS)" flow/route.tcl flow/clock_balance.tcl $(BACKEND) $(COMMON) constraints/func.sdc $(BUILD)/5_cts.odb
+	@$(STAMP) "DESIGN FLOORPLAN PLACEMENT CLOCK TREE" "$(TOOLS)" flow/route.tcl flow/clock_balance.tcl $(BACKEND) $(COMMON) constraints/func.sdc $(BUILD)/5_cts.odb
 
 $(STAMPS)/6_final.sha256: $(BUILD)/6_route.odb FORCE
 	@$(STAMP) "DESIGN FLOORPLAN" "$(TOOLS) $(shell klayout -v 2>/dev/null)" flow/finish.tcl $(BACKEND) $(COMMON) constraints/func.sdc $(BUILD)/6_route.odb

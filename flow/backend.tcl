@@ -12,6 +12,7 @@ set clock_roots {
   hclk     u_clock_reset_ctrl.u_ahb_mux.u_mux
 }
 set sram_clock_pins {clk rclk wclk}
+set clock_buffer_largest BUFx12f_ASAP7_75t_SL
 
 proc plain_name {name} {
   return [string map {\\ ""} $name]
@@ -135,6 +136,132 @@ proc statistics {values} {
 # ROUTING FIGURES
 # Runs a command with its messages copied to a log, for figures that the
 # tools print but do not return
+# Loads grouped by place, halved along the longer side until each group
+# spans at most span um (width plus height)
+proc split_groups {loads span} {
+  set xs [lmap iterm $loads {lindex [location [$iterm getInst]] 0}]
+  set ys [lmap iterm $loads {lindex [location [$iterm getInst]] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || $width + $height <= $span} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [location [$iterm getInst]] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
+  set high [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
+  return [concat [split_groups $low $span] [split_groups $high $span]]
+}
+
+# CLOCK SLEW
+# Nets of every tree, from each root through its gates, whose slowest load is
+# over the bar at the worst loaded corner, as {net slew} pairs
+proc slow_clock_nets {bar} {
+  # A pin's slew property reads the stored value, which a tree edit leaves
+  # stale, so every delay is computed again first.
+  sta::delays_invalid
+  sta::find_delays
+  set result {}
+  foreach {clock root_name} $::clock_roots {
+    set root [root_inst $clock]
+    set walk [tree_walk [output_net $root] 1]
+    foreach driver [concat [list $root] [dict get $walk buffers] [dict get $walk gates]] {
+      set net [output_net $driver]
+      if {$net eq "NULL"} continue
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+        }
+      }
+      if {$worst > $bar} {
+        lappend result [list $net $worst]
+      }
+    }
+  }
+  return $result
+}
+
+# Each slow clock net is mended at its cause, in one pass. A gate or mux
+# gets a buffer of the largest size beside it, and a long wire to a single
+# load gets repeaters of that size every repeat_distance um along the way. A
+# buffer far from the centre of its loads moves there, a smaller buffer
+# grows to the largest size, and a largest buffer with many loads, or one
+# already at their centre, has them halved by place, with a new buffer at
+# the centre of each half. Returns the actions and the new nets.
+proc repair_clock_slew {bar split_buffer} {
+  set largest [[ord::get_db] findMaster $::clock_buffer_largest]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set move_distance 10.0
+  set repeat_distance 40.0
+  set many_loads 8
+  set actions {}
+  set new_nets {}
+  foreach entry [slow_clock_nets $bar] {
+    lassign $entry net slew
+    set driver [[$net getFirstOutput] getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    lassign [centre $loads] centre_x centre_y
+    lassign [location $driver] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    set label [format "%s %.1f ps, %d loads, %.1f um:" [$net getName] $slew [llength $loads] $distance]
+    set buffered [expr {![is_clock_buffer $driver]}]
+    if {$buffered || ([llength $loads] == 1 && $distance > $move_distance)} {
+      # places from the loads back to the driver, so each new buffer takes
+      # the one inserted before it as its load
+      set places {}
+      for {set step [expr {int($distance / $repeat_distance)}]} {$step >= 1} {incr step -1} {
+        set fraction [expr {$step * $repeat_distance / $distance}]
+        lappend places [list [expr {$x + ($centre_x - $x) * $fraction}] [expr {$y + ($centre_y - $y) * $fraction}]]
+      }
+      if {$buffered} {
+        lappend places [list $x $y]
+      } elseif {![llength $places]} {
+        lappend places [list [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}]]
+      }
+      set pins [sta_pins $loads]
+      foreach place $places {
+        insert_buffer -buffer_cell $::clock_buffer_largest -net [[[lindex $loads 0] getNet] getName] -load_pins $pins \
+          -buffer_name clock_slew_repeat -location $place
+        set new_buffer [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+        lappend new_nets [[lindex $loads 0] getNet]
+        set loads [list [$new_buffer findITerm A]]
+        set pins [sta_pins $loads]
+      }
+      lappend actions "$label [llength $places] buffers toward the loads"
+    } elseif {[$driver getMaster] eq $largest && [llength $loads] >= 2
+              && ([llength $loads] >= $many_loads || $distance <= $move_distance)} {
+      set xs [lmap iterm $loads {lindex [location [$iterm getInst]] 0}]
+      set ys [lmap iterm $loads {lindex [location [$iterm getInst]] 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set sorted [lmap pair [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [location [$iterm getInst]] $axis]}]] {lindex $pair 0}]
+      set half [expr {[llength $sorted] / 2}]
+      foreach group [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
+        insert_buffer -buffer_cell $split_buffer -net [$net getName] -load_pins [sta_pins $group] \
+          -buffer_name clock_slew_split -location [centre $group]
+        lappend new_nets [[lindex $group 0] getNet]
+      }
+      lappend actions "$label halved"
+    } elseif {$distance > $move_distance} {
+      $driver setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+      $driver setPlacementStatus PLACED
+      lappend actions "$label driver moved"
+    } elseif {[$driver getMaster] ne $largest} {
+      lappend actions "$label [[$driver getMaster] getName] grown"
+      $driver swapMaster $largest
+    } else {
+      lappend actions "$label left"
+    }
+  }
+  return [dict create actions $actions nets $new_nets]
+}
+
 proc logged {log args} {
   utl::teeFileBegin $log
   set status [catch {uplevel 1 $args} result options]

@@ -96,22 +96,6 @@ proc span_line {label spans} {
   return $line
 }
 
-proc split_groups {loads span} {
-  set xs [lmap iterm $loads {lindex [location [$iterm getInst]] 0}]
-  set ys [lmap iterm $loads {lindex [location [$iterm getInst]] 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] < 2 || $width + $height <= $span} {
-    return [list $loads]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [location [$iterm getInst]] $axis]}]]
-  set half [expr {[llength $sorted] / 2}]
-  set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
-  set high [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
-  return [concat [split_groups $low $span] [split_groups $high $span]]
-}
-
 proc assign_clock_rule {nets} {
   foreach net $nets {
     assign_ndr -ndr clock_double_spacing -net [$net getName]
@@ -119,6 +103,25 @@ proc assign_clock_rule {nets} {
 }
 
 set balance_lines {}
+
+# CLOCK SLEW ON GLOBAL ROUTES
+# Global routes are longer than the placement estimate of the tree stage, so
+# every tree is held to the same slew target again. The placer is set up
+# first: the legalizer inside insert_buffer crashes in its macro check
+# otherwise.
+for {set pass 0} {$pass < 3} {incr pass} {
+  detailed_placement
+  global_route -start_incremental
+  set repair [repair_clock_slew $clock_slew_target $split_buffer]
+  lappend balance_lines {*}[dict get $repair actions]
+  assign_clock_rule [dict get $repair nets]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/6_congestion_slew$pass.rpt
+  estimate_parasitics -global_routing
+  if {![llength [dict get $repair actions]]} break
+}
+lappend balance_lines "clock nets over $clock_slew_target ps: [llength [slow_clock_nets $clock_slew_target]]"
+
 set leaves [clock_leaves $balanced_clock]
 lappend balance_lines [span_line "$balanced_clock before" [leaf_spans $leaves $balanced_clock]]
 
@@ -160,8 +163,6 @@ foreach buffer $upper_buffers {
   }
 }
 
-# The placer is set up first: the legalizer inside insert_buffer crashes in
-# its macro check otherwise.
 detailed_placement
 global_route -start_incremental
 set new_nets {}

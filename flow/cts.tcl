@@ -55,6 +55,18 @@ foreach inst [instances_of $macro_masters] {
 }
 puts "sram clock pins disconnected: [llength $sram_pins]"
 
+# SCAN CLOCK PORT BUFFER
+# scan_clk reaches the three root muxes, and buffer_ports leaves clock ports
+# alone, so its buffer is placed here at the pin, ahead of the tree.
+set port_buffer BUFx4_ASAP7_75t_$flavour
+set scan_clock_port [$block findBTerm scan_clk]
+set box [$scan_clock_port getBBox]
+set core [$block getCoreArea]
+set pin_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+set pin_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+insert_buffer -buffer_cell $port_buffer -net [[$scan_clock_port getNet] getName] \
+  -buffer_name scan_clk_port_buffer -location [list $pin_x $pin_y]
+
 # ROOTS AND BRANCH HEADS
 # Each root mux drives one root buffer, which drives the regional gates and a
 # head buffer for the ungated sinks. Below a gate with gates of its own (the
@@ -104,6 +116,7 @@ puts "branches: [dict size $branches], tree nets: [llength $tree_nets]"
 # its gates stay unbuffered and every gate sits one buffer below its root.
 # Non-default rules are assigned before global routing, because repair on a
 # tree that carries them stops with ODB-0445.
+configure_cts_characterization -max_slew $clock_slew_target
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -root_buf $root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 15 \
@@ -114,7 +127,7 @@ detailed_placement
 # An SRAM clock pin loads 25 fF, about fifty register clock pins, so the pins
 # of each macro in each region get a buffer of their own. It hangs on the net
 # above the nearest leaf buffer of that region and lands with the leaves.
-set sram_buffer BUFx8_ASAP7_75t_$flavour
+set sram_buffer $clock_buffer_largest
 set groups {}
 foreach pair $sram_pins {
   lassign $pair iterm net
@@ -159,6 +172,23 @@ dict for {key pairs} $groups {
 detailed_placement
 estimate_parasitics -placement
 
+# CLOCK SLEW
+# The tree builder leaves a few leaves far from their sinks, and the gates
+# in the south-centre fence drive long wires to their regions. Every tree
+# net over the target at the slow corner is mended before the delays are
+# planned. Slews along the tree exist only with propagated clocks. One pass
+# is made here, and the routing stage repeats the repair on global routes.
+# In this session the slews and arrivals read after a tree edit keep their
+# old values until every delay is invalidated (sta::delays_invalid).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set repair [repair_clock_slew $clock_slew_target BUFx8_ASAP7_75t_$flavour]
+set slew_lines [dict get $repair actions]
+detailed_placement
+estimate_parasitics -placement
+lappend slew_lines "clock nets over $clock_slew_target ps: [llength [slow_clock_nets $clock_slew_target]]"
+puts [join $slew_lines \n]
+
 # PLANNED DELAYS
 # Regional trees are built one by one and are not balanced against each
 # other. Each branch whose mean latency lies short of its clock's latest
@@ -166,12 +196,12 @@ estimate_parasitics -placement
 # below the gate and the gate stays near the root. Latencies are the late
 # rising arrivals at the slow corner. The target is fixed before the first
 # chain, so an overshoot never raises it.
-set_propagated_clock [all_clocks]
 proc branch_sinks {branch} {
   set head [dict get $branch head]
   return [dict get [tree_walk [output_net $head]] sinks]
 }
 proc branch_statistics {branches} {
+  sta::delays_invalid
   set result {}
   dict for {name branch} $branches {
     dict set result $name [statistics [latencies [branch_sinks $branch]]]
@@ -267,6 +297,124 @@ dict for {clock value} $target {
 set branch_table [join $lines \n]
 puts $branch_table
 
+# SCAN ORDER BY CLOCK LEAF
+# Placement stitched each chain in bands across many leaves, and every step
+# from an early leaf to a later one needs hold buffers on the scan-in pin.
+# Each chain keeps its flops, but now takes them leaf by leaf: the flops of
+# one leaf net stay together, leaves follow each other by place, and a
+# synchronizer's first stage stays right before its second.
+proc leaf_net {inst} {
+  return [[$inst findITerm CLK] getNet]
+}
+
+proc dead_buffers {net} {
+  set removed 0
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $removed
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $removed
+    }
+    set inst [$driver getInst]
+    set net [[$inst findITerm A] getNet]
+    odb::dbNet_destroy [$driver getNet]
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  return $removed
+}
+
+set chain_flops {}
+set leaf_steps_before 0
+set leaf_steps_after 0
+set removed_buffers 0
+for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
+  set flops [dict get [trace_chain $chain] flops]
+  for {set k 1} {$k < [llength $flops]} {incr k} {
+    if {[leaf_net [lindex $flops $k]] ne [leaf_net [lindex $flops $k-1]]} {
+      incr leaf_steps_before
+    }
+  }
+
+  # units and their leaves
+  set leaves {}
+  for {set k 0} {$k < [llength $flops]} {incr k} {
+    set members [list [lindex $flops $k]]
+    if {[is_first_stage [lindex $flops $k]] && $k + 1 < [llength $flops]} {
+      incr k
+      lappend members [lindex $flops $k]
+    }
+    lassign [location [lindex $members 0]] x y
+    dict lappend leaves [[leaf_net [lindex $members 0]] getName] [list $x $y $members]
+  }
+
+  # leaves by place, units inside a leaf by place
+  set groups {}
+  dict for {name units} $leaves {
+    set members {}
+    foreach unit [region_order $units] {
+      lappend members {*}[lindex $unit 2]
+    }
+    set x [expr {[::tcl::mathop::+ {*}[lmap unit $units {lindex $unit 0}]] / [llength $units]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap unit $units {lindex $unit 1}]] / [llength $units]}]
+    lappend groups [list $x $y $members]
+  }
+  set ordered {}
+  foreach group [region_order $groups] {
+    lappend ordered {*}[lindex $group 2]
+  }
+  if {[is_first_stage [lindex $ordered end]]} {
+    set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]
+  }
+  dict set chain_flops $chain $ordered
+  for {set k 1} {$k < [llength $ordered]} {incr k} {
+    if {[leaf_net [lindex $ordered $k]] ne [leaf_net [lindex $ordered $k-1]]} {
+      incr leaf_steps_after
+    }
+  }
+
+  # restitch: each SI leaves its old driver, whose buffers go once they
+  # drive nothing, and takes the previous flop's QN (or the chain head)
+  set block [ord::get_db_block]
+  set head [$block findNet scan_chain${chain}_head]
+  set out_buffer [$block findInst scan_chain${chain}_out_buffer]
+  set old_nets {}
+  foreach inst $ordered {
+    set iterm [$inst findITerm SI]
+    lappend old_nets [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+  set tail [$out_buffer findITerm A]
+  lappend old_nets [[$tail getNet] getName]
+  $tail disconnect
+  set previous $head
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_chain${chain}_[llength $old_nets]_qn]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  $tail connect $previous
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      incr removed_buffers [dead_buffers $net]
+    }
+  }
+}
+set scan_lines [chain_report $chain_flops $build_dir/5_scan_chains.txt]
+lappend scan_lines "leaf steps before $leaf_steps_before after $leaf_steps_after"
+lappend scan_lines "scan-in buffers removed $removed_buffers"
+puts [join $scan_lines \n]
+detailed_placement
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
@@ -291,6 +439,10 @@ lappend lines [format "cells %d" [cell_count]]
 lappend lines [format "clock_buffers %d" $clock_cells]
 lappend lines ""
 lappend lines $branch_table
+lappend lines ""
+lappend lines {*}$slew_lines
+lappend lines ""
+lappend lines {*}$scan_lines
 lappend lines ""
 lappend lines [clock_slack_table]
 write_report 5_cts.rpt [join $lines \n]

@@ -52,11 +52,28 @@ if {!$resume} {
   source flow/clock_balance.tcl
 
   estimate_parasitics -global_routing
-  set hold_margin 10
-  repair_timing -setup_margin 0 -hold_margin $hold_margin -repair_tns 100 -verbose
+  set setup_margin 10
+  set hold_margin 15
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair_timing.rpt
+
+  # SLEW AFTER TIMING REPAIR
+  # Timing repair removes and resizes buffers, and in run full-pass-b that
+  # left a BUFx2 driving seven loads at 403 ps on its global route, which
+  # nothing repaired again. Slew is repaired last, then hold once more.
+  estimate_parasitics -global_routing
+  set slew_before [sta::max_slew_violation_count]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair_slew.rpt
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair_hold.rpt
   check_placement -verbose
 
   # ANTENNAS
@@ -77,6 +94,8 @@ if {!$resume} {
   lappend lines [format "overflow %d" $overflow]
   lappend lines [format "global_route_wire_length_um %s" [global_route_length $report_dir/6_groute.log]]
   lappend lines [format "cells %d" [cell_count]]
+  lappend lines [format "slew_violations_before_last_repair %d" $slew_before]
+  lappend lines [format "slew_violations %d" [sta::max_slew_violation_count]]
   lappend lines [format "seconds %d" $global_seconds]
   lappend lines ""
   lappend lines [clock_slack_table]

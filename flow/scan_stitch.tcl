@@ -89,31 +89,7 @@ dict for {clock flops} $domain_flops {
 
 # ORDER
 # The domain is cut along its longer side into one region a chain, with equal
-# flop counts. Inside a region the chain runs in bands from north to south,
-# alternating west and east, so it ends near the scan pins at the south
-# centre. A band is as tall as the mean spacing of the region's flops.
-proc region_order {units} {
-  set count [llength $units]
-  set ys [lmap unit $units {lindex $unit 1}]
-  set xs [lmap unit $units {lindex $unit 0}]
-  set width [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-  set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  set band [expr {max(0.27, sqrt($width * $height / $count))}]
-  set top [tcl::mathfunc::max {*}$ys]
-  set banded {}
-  foreach unit $units {
-    lassign $unit x y
-    set row [expr {int(($top - $y) / $band)}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend banded [list $row $key $unit]
-  }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $banded]] {
-    lappend ordered [lindex $entry 2]
-  }
-  return $ordered
-}
-
+# flop counts, and each region is ordered in bands (region_order).
 set chain_flops {}
 set chain_index 0
 foreach clock [lsort -unique $scan_chain_clocks] {
@@ -234,31 +210,7 @@ dict for {chain flops} $chain_flops {
 }
 
 # CHAIN REPORT
-# Every chain is traced back from the database, and the order list for the
-# shift simulation is written from that trace.
-set lines [list [format "%-5s %-8s %6s %6s  %-60s %s" chain clock length parity first last]]
-set order {}
-set stitched 0
-for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
-  set trace [trace_chain $chain]
-  set flops [dict get $trace flops]
-  if {[dict get $trace end] ne "scan_out\[$chain\]"} {
-    error "chain $chain ends with [dict get $trace end]"
-  }
-  if {$flops ne [dict get $chain_flops $chain]} {
-    error "chain $chain traces differently from its stitched order"
-  }
-  set parity [expr {[llength $flops] % 2 ? "inverts" : "true"}]
-  lappend lines [format "%-5d %-8s %6d %6s  %-60s %s" $chain [lindex $scan_chain_clocks $chain] [llength $flops] \
-    $parity [[lindex $flops 0] getName] [[lindex $flops end] getName]]
-  set position 0
-  foreach inst $flops {
-    lappend order "$chain [lindex $scan_chain_clocks $chain] [incr position] [$inst getName]"
-  }
-  incr stitched [llength $flops]
-}
-lappend lines ""
-lappend lines "scan_flops $stitched"
+set lines [chain_report $chain_flops $build_dir/scan_chains.txt]
 dict for {clock flops} $domain_flops {
   lappend lines "scan_flops_$clock [llength $flops]"
 }
@@ -266,7 +218,3 @@ lappend lines "synchronizer_pairs $paired"
 lappend lines "unpaired_first_stages [llength $unpaired] [lrange $unpaired 0 9]"
 write_report 4_place_scan.rpt [join $lines \n]
 puts [join $lines \n]
-
-set handle [open $build_dir/scan_chains.txt w]
-puts $handle [join $order \n]
-close $handle

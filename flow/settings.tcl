@@ -93,6 +93,12 @@ set place_pad 1
 set slew_margin 20
 set cap_margin 20
 
+# CLOCK TREE
+# Slew target of every clock-tree pin at the slow corner, in ps. Sign-off
+# holds clock pins to 60 ps at the typical corner, and the slow corner's
+# slew is the larger, so a tree built to this meets it with margin.
+set clock_slew_target 50
+
 # SCAN
 # Clock of each chain, chain n running from scan_in[n] to scan_out[n]
 set scan_chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_fe clk_fe hclk}

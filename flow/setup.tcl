@@ -375,3 +375,62 @@ proc trace_chain {chain} {
     }
   }
 }
+
+# Order of scan units ({x y flops}) inside a chain's region: bands from north
+# to south, alternating west and east, so the chain ends near the scan pins
+# at the south centre. A band is as tall as the mean spacing of the units.
+proc region_order {units} {
+  set count [llength $units]
+  set ys [lmap unit $units {lindex $unit 1}]
+  set xs [lmap unit $units {lindex $unit 0}]
+  set width [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set band [expr {max(0.27, sqrt($width * $height / $count))}]
+  set top [tcl::mathfunc::max {*}$ys]
+  set banded {}
+  foreach unit $units {
+    lassign $unit x y
+    set row [expr {int(($top - $y) / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend banded [list $row $key $unit]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $banded]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Every chain is traced back from the database and must match its intended
+# order. The order list for the shift simulation is written from that trace,
+# and the report lines are returned.
+proc chain_report {chain_flops list_file} {
+  global scan_chain_clocks
+  set lines [list [format "%-5s %-8s %6s %6s  %-60s %s" chain clock length parity first last]]
+  set order {}
+  set stitched 0
+  for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
+    set trace [trace_chain $chain]
+    set flops [dict get $trace flops]
+    if {[dict get $trace end] ne "scan_out\[$chain\]"} {
+      error "chain $chain ends with [dict get $trace end]"
+    }
+    if {$flops ne [dict get $chain_flops $chain]} {
+      error "chain $chain traces differently from its stitched order"
+    }
+    set parity [expr {[llength $flops] % 2 ? "inverts" : "true"}]
+    lappend lines [format "%-5d %-8s %6d %6s  %-60s %s" $chain [lindex $scan_chain_clocks $chain] [llength $flops] \
+      $parity [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    set position 0
+    foreach inst $flops {
+      lappend order "$chain [lindex $scan_chain_clocks $chain] [incr position] [$inst getName]"
+    }
+    incr stitched [llength $flops]
+  }
+  set handle [open $list_file w]
+  puts $handle [join $order \n]
+  close $handle
+  lappend lines ""
+  lappend lines "scan_flops $stitched"
+  return $lines
+}
