@@ -1,0 +1,2 @@
+# FF model absent
+dict set models FF $check_dir/absent_FF.lib
