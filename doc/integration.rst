@@ -2,11 +2,42 @@ Quadrille-HIST integration notes
 ================================
 
 Quadrille-HIST is delivered as one flat hard block, ``quadrille_hist``, in
-ASAP7. The receiver places 24 of them, one per group of ``CHANNELS`` SiPM
-channels. Each slice needs its own event buses, stream port and bus select.
-Clocks, resets and scan control can be shared between slices. Behaviour at
-the ports is defined in Quadrille-HIST interface, and the design inside the
-block in Quadrille-HIST design plan.
+ASAP7. It measures 168.48 x 112.32 um and is routed on M1 to M7. The receiver
+places 24 of them, one per group of ``CHANNELS`` SiPM channels (five in the
+built configuration). Each slice needs its own event buses, stream port and
+bus select. Clocks, resets and scan control can be shared between slices.
+Behaviour at the ports is defined in Quadrille-HIST interface, and the design
+inside the block in Quadrille-HIST design plan.
+
+The figures in these notes come from run full-pass-b: its finished database,
+the views written from it by the scripts of ``make views``, and its record
+(First full pass to GDS and sign-off).
+
+Pins
+----
+
+Signal pins stand on the block edge, west and east on M4 and north and south
+on M5. Spans are measured along the edge from the south-west corner of the
+outline.
+
+=====  =====  ==================================================  ==================
+side   layer  ports                                               span (um)
+=====  =====  ==================================================  ==================
+west   M4     ``fe_valid[4:0]``, ``fe_event[239:0]``              y 29.9 to 96.3
+east   M4     ``m_axis_tvalid``, ``m_axis_tready``,               y 55.6 to 62.0
+              ``m_axis_tlast``, ``m_axis_tdata[63:0]``
+north  M5     ``ahb_*`` except the unread inputs below            x 80.2 to 88.3
+north  M5     ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,            x 115.8 to 116.6
+              ``ahb_hmastlock``, ``ahb_htrans[0]`` (unread)
+south  M5     ``clk_core``, ``clk_fe``, ``hclk``, ``scan_clk``,   x 83.5 to 85.0
+              ``rst_*``, ``test_mode``, ``scan_en``,
+              ``scan_out[7:0]``
+south  M5     ``scan_in[7:0]``                                    x 69.3 to 69.9
+=====  =====  ==================================================  ==================
+
+The supply pins are 15 vertical M7 straps each for VDD and VSS, 0.544 um wide
+at a pitch of 10.8 um, from y 3.2 to 109.1 um. Routes across the block must
+use M8 and above.
 
 Clocks
 ------
@@ -21,41 +52,100 @@ clock         frequency  source                      use
 ============  =========  ==========================  =========================================
 
 The clocks need no phase relation, since every crossing is synchronized
-inside the block. The clock pins are at the south centre. Each clock tree
-inside is built for at most 350 ps of insertion delay, gates included, and
-80 ps of skew. The jitter of the SoC clocks must fit within the block's setup
-uncertainty of 3% of each period and its hold uncertainty of 8 ps.
+inside the block. Each tree was built for at most 350 ps of insertion delay,
+gates included, and 80 ps of skew. The jitter of the SoC clocks must fit
+within the block's setup uncertainty of 3% of each period and its hold
+uncertainty of 8 ps.
+
+Insertion delay from the clock pin to the registers, as the timing models
+give it (earliest to latest register, rise and fall, no derate, no driver at
+the pin), in ps:
+
+============  ===========  ===========  ===========
+clock         SS           TT           FF
+============  ===========  ===========  ===========
+``clk_core``  193 to 283   146 to 217   120 to 183
+``clk_fe``    211 to 282   160 to 216   133 to 188
+``hclk``      105 to 132   82 to 105    69 to 92
+============  ===========  ===========  ===========
+
+With the 5% derates, the trunk report of run full-pass-b puts the latest
+clk_core register at 296.6 ps at SS.
 
 Resets
 ------
 
-``rst_core_n``, ``rst_fe_n`` and ``rst_ahb_n`` are active low, may be asserted
-at any time and are released synchronously inside the block. Each must be
-held low for at least 16 ns. They need no sequencing and may be released in
-any order. What each one resets, alone or together with the others, is given
-in Quadrille-HIST interface, section Resets. After ``rst_core_n`` every
-channel clears its histogram (state CLEARING) before it can be armed.
+The three resets are active low. They may be asserted at any time, are
+released synchronously inside the block by two-flop synchronizers, need no
+sequencing and may be released in any order. What each one resets is given
+in Quadrille-HIST interface, section Resets.
+
+==============  =========================  ==============
+reset           clocks reached             minimum low
+==============  =========================  ==============
+``rst_core_n``  clk_core, clk_fe, hclk     16 ns
+``rst_fe_n``    clk_fe, clk_core           16 ns
+``rst_ahb_n``   hclk, clk_core             16 ns
+==============  =========================  ==============
+
+The minimum is four cycles of the slowest clock that a reset reaches: two
+synchronizer stages, one cycle for the clock gates to open and one edge for
+the synchronous resets. ``rst_fe_n`` would need 8 ns, and 16 ns is specified
+for all three. After ``rst_core_n`` every channel clears its histogram
+(state CLEARING, 128 core cycles) before it can be armed.
+
+Inside the block each reset pin is bounded by a 1 ns maximum delay to its
+synchronizers, with no hold check. The top should treat the resets as
+asynchronous. The timing models carry setup arcs on the reset pins, which
+are the synchronizers' recovery counted from the clock pin through the
+insertion delay, and they are not a budget.
 
 Port budgets
 ------------
 
-Each budget is the external delay at the block pin, measured from the clock
-edge at that pin. Inputs are timed as driven by a BUFx2_ASAP7_75t_R and
-outputs into 5 fF. Every output is driven from a flop.
+Each budget is the external delay of a port, counted from the mean clock
+arrival at the block's registers, so the insertion delay inside the block
+cancels. Inputs are timed as driven by a BUFx2_ASAP7_75t_R and outputs into
+5 fF. Every output is driven from a flop.
 
-======================  =====  ========  ==========================  ============
-ports                   side   clock     input (max, min)            output (max)
-======================  =====  ========  ==========================  ============
-``fe_valid``,           west   clk_fe    800 ps, 50 ps
-``fe_event``
-``m_axis_*``            east   clk_core  500 ps, 0                   500 ps
-``ahb_*``               north  hclk      1.8 ns, 0                   1.8 ns
-test and scan ports     south  scan_clk  3.0 ns, 0 (shift mode)      3.0 ns
-======================  =====  ========  ==========================  ============
+Functional mode (``test_mode`` and ``scan_en`` at 0, ``scan_clk`` idle):
 
-The event buses have no ready. The delay from the response to an ARM until
-events are taken is given in Quadrille-HIST interface, section Frame
-protocol.
+=============================================  ========  ===================  ====================
+ports                                          clock     input max, min (ps)  output max, min (ps)
+=============================================  ========  ===================  ====================
+``fe_valid``, ``fe_event``                     clk_fe    800, 50
+``m_axis_tready``                              clk_core  500, 0
+``m_axis_tvalid``, ``_tdata``, ``_tlast``      clk_core                       500, 0
+``ahb_*`` inputs                               hclk      1,800, 0
+``ahb_hreadyout``, ``_hresp``, ``_hrdata``     hclk                           1,800, 0
+``scan_in``, ``scan_out`` 0 to 4               clk_core  500, 0               500, 0
+``scan_in``, ``scan_out`` 5 and 6              clk_fe    1,000, 0             1,000, 0
+``scan_in[7]``, ``scan_out[7]``                hclk      2,000, 0             2,000, 0
+``rst_*``                                      none      1 ns maximum delay
+=============================================  ========  ===================  ====================
+
+Shift mode (``test_mode``, ``scan_en`` and the resets at 1, ``clk_core``,
+``clk_fe`` and ``hclk`` at 0): every other input has 3,000 ps and 0 on
+``scan_clk``, and every output 3,000 ps and 0.
+
+The delivered SDCs give these budgets at the clock ports, one file for each
+mode and corner. The clock arrival at the register nearest the mean is added
+to each input delay and taken from each output delay, late for the maximum
+and early for the minimum:
+
+==================  ===============  ===============  ===============
+clock               SS (late/early)  TT               FF
+==================  ===============  ===============  ===============
+``clk_core``        242.2 / 207.5    184.0 / 158.4    153.1 / 131.8
+``clk_fe``          269.0 / 228.7    203.4 / 174.1    168.4 / 144.7
+``hclk``            130.8 / 112.6    100.4 / 86.7     84.9 / 73.4
+``scan_clk``        247.4 / 210.3    186.7 / 159.8    154.1 / 132.6
+==================  ===============  ===============  ===============
+
+These arrivals include the 5% derates and the BUFx2 at the clock pin, as
+the SDCs do. The event buses have no ready. The delay from the response to
+an ARM until events are taken is given in Quadrille-HIST interface, section
+Frame protocol.
 
 Configuration bus
 -----------------
@@ -64,7 +154,8 @@ The AHB-Lite slave takes 32-bit word accesses in a 4 KB window
 (``ahb_haddr[11:0]``). The register map is in Quadrille-HIST interface,
 section Registers. ``ID`` answers without wait states and reports
 ``CHANNELS``. Every other access waits while it is passed to ``clk_core`` and
-back.
+back. ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]``
+are not read.
 
 Return stream
 -------------
@@ -83,48 +174,135 @@ are still taken, so a low ``m_axis_tready`` costs latency and never data.
 Scan
 ----
 
-In functional mode ``test_mode`` and ``scan_en`` must be 0. In shift mode
-both are 1, a mux in front of each clock root selects ``scan_clk``, and every
-clock gate is held open. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
-Chains 0 to 4 are on ``clk_core``, 5 and 6 on ``clk_fe`` and 7 on ``hclk``.
-Each chain stays inside one clock domain, so no lock-up latch is needed.
-The scan flops have only an inverting output, so each chain inverts its data
-once per flop. The chain lengths can be read from the routed netlist, and the
-test patterns must follow the parity of each length.
+In functional mode ``test_mode`` and ``scan_en`` must be 0. Chain n runs
+from ``scan_in[n]`` to ``scan_out[n]`` and stays inside one clock domain, so
+no lock-up latch is needed. The scan flops have only an inverting output, so
+each chain inverts its data once per flop:
+
+=====  ========  =====  ============
+chain  domain    flops  at scan_out
+=====  ========  =====  ============
+0      clk_core  852    true
+1      clk_core  852    true
+2      clk_core  853    inverted
+3      clk_core  852    true
+4      clk_core  852    true
+5      clk_fe    1,190  true
+6      clk_fe    1,190  true
+7      hclk      86     true
+=====  ========  =====  ============
+
+To shift, hold ``clk_core``, ``clk_fe`` and ``hclk`` at 0 and the three
+resets at 1, set ``test_mode`` and ``scan_en`` to 1, and clock ``scan_clk``
+at up to 100 MHz. The muxes in front of the clock roots then pass
+``scan_clk`` and every clock gate is held open. A full load takes 1,190
+cycles, the longest chain. The lengths are those of the chain list of run
+full-pass-b, and a later layout can change them. Only shift has a sign-off
+mode and a delivered SDC. Capture (``scan_en`` at 0 with ``test_mode`` at 1)
+is timed only in the flow, where both are left free.
 
 Power
 -----
 
-The block has one supply, VDD and VSS, at 0.63 V for the slow corner, with no
-power gating inside. Its supply pins are vertical M7 straps over the whole
-outline. The SoC grid connects to them from M8. The block uses M1 to M7, so
-routes across it must use M8 and above.
+The block has one supply, VDD and VSS, with no power gating inside. The SoC
+grid connects to the M7 supply straps from M8. Sign-off measured, at TT
+(0.7 V, 25 C) over the workload window of the testbench:
 
-The static IR drop inside the block, from its M7 pins to the cells, is held
-to 3% per rail (18.9 mV) at the power of the sustained workload. The drop in
-the SoC grid up to those pins adds to it and belongs to the SoC budget.
+===============================  ==================
+figure                           run full-pass-b
+===============================  ==================
+total power                      84.3 mW
+of it in the clock               4.45 mW
+static IR drop, VDD              0.84% (5.9 mV)
+static IR drop, VSS              0.91% (6.4 mV)
+===============================  ==================
+
+The limit is 3% per rail, from the M7 pins to the cells. The drop in the SoC
+grid up to those pins adds to it and belongs to the SoC budget. Both figures
+are estimates, since the SRAMs count at their stated power (1.5 mW for each
+128x64 bank and 0.4 mW for each smaller macro).
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a checkout with the installed tools.
+``make views`` writes every view from the finished database and its SPEF
+into the build folder, each corner in sessions of its own (about 9 minutes
+on run full-pass-b's database). Nothing of it is committed.
 
-=========  ==============================================================
-view       content
-=========  ==============================================================
-GDS        routed layout. The SRAMs are the platform's fake macros, which
-           have no layout of their own, and appear as placeholder cells.
-LEF        outline, signal pins on M4 (west, east) and M5 (north, south),
-           supply pins on M7, obstructions on M1 to M7
-Liberty    timing model of the ports, functional mode, slow and fast corners
-netlist    routed Verilog netlist with clock tree and scan chains
-SPEF       parasitics extracted from the routed layout
-SDC        functional mode (``clk_core``, ``clk_fe``, ``hclk``) and shift
-           mode (``scan_clk``), with a written reason for each exception
-=========  ==============================================================
+==================================  ===============================================
+file                                content
+==================================  ===============================================
+``quadrille_hist.gds``              routed layout. The SRAMs are the platform's
+                                    fake macros, which have no layout, and appear
+                                    as empty cells.
+``quadrille_hist.lef``              abstract: outline, signal pins as above, VDD
+                                    and VSS on M7, the whole outline obstructed on
+                                    M1 to M7 (and on the Vt implant layers)
+``quadrille_hist.v``                routed netlist with clock tree and scan chains,
+                                    without taps, fill and decap
+``quadrille_hist_physical.v``       the same with taps, fill and decap and their
+                                    supply connections
+``quadrille_hist.spef``             parasitics of the routed layout
+``quadrille_hist_C.lib``            timing model of the ports, functional mode
+``quadrille_hist_func_C.sdc``       functional constraints, port budgets at the
+                                    clock ports, first line naming the script
+``quadrille_hist_shift_C.sdc``      shift constraints, likewise
+==================================  ===============================================
 
-The SRAM macros come with a typical-only Liberty, which sign-off derates by
-10%. Every figure that rests on them is an estimate: the timing of the
-histogram and readout paths inside the block, the SRAM clock pins in the
-skew figure, the IR drop and the power figures with the armed idle ratio. No
-port timing arc in the block's Liberty passes through an SRAM.
+C is each of the corners SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C). One SPEF serves all three, because the platform's extraction
+rules have a single corner. The SDCs are written by ``write_sdc`` from a
+session that read the project's SDC, and need nothing else.
+
+The timing models are written from the functional SDC without its boundary
+driver and load, which the parent supplies:
+
+* A model carries no derate, since OpenSTA sets derates aside while it
+  writes one. Integration applies its own.
+* Each input has a setup and a hold requirement on its clock pin, and each
+  output one clock-to-output, the late one. Hold at the outputs reads
+  optimistic through the model by the spread between the late and the early
+  launch, which comes from Liberty's pin capacitance ranges. Integration
+  should keep 30 ps of hold margin at the block's outputs.
+* The 18 constant outputs (``m_axis_tdata[63:46]``) and the nine unread AHB
+  inputs have no arcs.
+
+``make views-check`` reads the LEF and each model back in an OpenROAD session
+with the block as a macro inside a wrapper, and checks the pins by side and
+layer, the supply pins and the obstructions. It then compares every port's
+slack through the model with the slack of the delivered netlist and SPEF
+timed flat with the cell Liberty of the same corner, both under the
+delivered functional SDC without driver, load and derates. Requirements and
+late clock-to-output must agree within 1 ps. That is far above rounding, and
+below what a model would be off by if it were written with the BUFx2 at the
+clock pin (3 to 5 ps), with the derates (5% of the path) or at another
+corner (30 ps and more). The early clock-to-output may read at most 30 ps
+optimistic. The largest differences on the views of run full-pass-b (the
+check took about 6 minutes):
+
+======  ==========================  ===================
+corner  setup, hold and late (ps)   early (ps)
+======  ==========================  ===================
+SS      0.001                       23.6
+TT      0.001                       16.2
+FF      0.001                       11.9
+======  ==========================  ===================
+
+The reset pins are left out of the comparison, since their 1 ns bound ignores
+clock latency and no model arc can carry it.
+
+Estimates resting on the SRAM models
+------------------------------------
+
+The SRAM macros have a typical Liberty only (0.7 V, 25 C), which every corner
+uses and which sign-off derates by 10%. Every figure that rests on it is an
+estimate:
+
+* the timing of the histogram and readout paths inside the block,
+* the clock insertion and the mean arrivals above, since the SRAM clock pins
+  load the trees with their typical capacitance, and the SRAM clock pins in
+  the skew figure,
+* the power and IR drop figures, with the armed idle ratio.
+
+No port path passes through an SRAM, so the port arcs of the models rest on
+the SRAMs only through the clock trees.
