@@ -177,8 +177,7 @@ if {[info exists ::env(VIEWS_CHECK_PHASE)] && $::env(VIEWS_CHECK_PHASE) eq "flat
 }
 
 # MACRO SESSION
-# The abstract and the timing model in place of the block, inside the wrapper.
-# The SRAM Liberty is read only for the derates that name its cells.
+# The abstract and the timing model in place of the block, inside the wrapper
 if {[info exists ::env(VIEWS_CHECK_PHASE)] && $::env(VIEWS_CHECK_PHASE) eq "macro"} {
   set corner $::env(VIEWS_CHECK_CORNER)
   set_thread_count $threads
