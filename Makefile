@@ -163,7 +163,7 @@ include flow/checks.mk
 
 # SIGN-OFF
 # Every stage to GDS, then the sign-off command and the project's own checks
-# on the final layout. Each one runs even when an earlier one fails, so that
+# on the final layout, and the hand-off views with their read-back. Each one runs even when an earlier one fails, so that
 # a single run lists every miss.
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
@@ -174,4 +174,5 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory idle-ratio || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/6_final.v CHAINS=$(BUILD)/5_scan_chains.txt || status=1; \
+	{ $(MAKE) --no-print-directory views && $(MAKE) --no-print-directory views-check; } || status=1; \
 	exit $$status
