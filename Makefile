@@ -163,8 +163,9 @@ include flow/checks.mk
 
 # SIGN-OFF
 # Every stage to GDS, then the sign-off command and the project's own checks
-# on the final layout, and the hand-off views with their read-back. Each one runs even when an earlier one fails, so that
-# a single run lists every miss.
+# on the final layout, and the hand-off views with their read-back. Each
+# one runs even when an earlier one fails, so that a single run lists every
+# miss.
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
