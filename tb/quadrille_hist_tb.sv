@@ -2073,7 +2073,7 @@ module quadrille_hist_tb;
     gates_fe_running = 0;
     #(HOLD_NS);
     bus_release();
-    check(gate_faults == faults, $sformatf("%s: %0d gates broke the gating rule", what, gate_faults - faults));
+    check(gate_faults == faults, $sformatf("%s: the gating rule was broken %0d times", what, gate_faults - faults));
   endtask
 
   // Shift-mode style: test_mode and scan_en high, every gate must pass every scan_clk edge. The block is
@@ -2103,7 +2103,7 @@ module quadrille_hist_tb;
     gates_forced = 0;
     scan_en = 1'b0;
     #(HOLD_NS);
-    check(gate_faults == faults, $sformatf("shift mode: %0d gates did not pass every scan_clk edge", gate_faults - faults));
+    check(gate_faults == faults, "shift mode: a gate did not pass every scan_clk edge");
 
     // back to functional mode
     set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b0);

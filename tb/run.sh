@@ -75,4 +75,26 @@ else
   fi
 fi
 
+# The case holds every channel's clk_core gate open in a copy of the RTL, and the gating run must see
+# a gate pass edges while the block is idle.
+case=tests/cases/gating_open_channel.sed
+mkdir -p "$OUT/gating_case"
+sed -f "$case" rtl/hist_channel.sv > "$OUT/gating_case/hist_channel.sv"
+if cmp -s rtl/hist_channel.sv "$OUT/gating_case/hist_channel.sv"; then
+  echo "FAIL gating case: $case changes nothing"
+  status=1
+else
+  verilator --binary --timing -j 2 -Wno-fatal --top-module quadrille_hist_tb -Mdir "$OUT/gating_case/obj" \
+    $(echo "$RTL" | tr ' ' '\n' | sed "s#^rtl/hist_channel.sv\$#$OUT/gating_case/hist_channel.sv#") \
+    tb/quadrille_hist_tb.sv tb/quadrille_hist_gates.sv > "$OUT/gating_case/build.log" 2>&1 \
+    || { tail -20 "$OUT/gating_case/build.log"; exit 1; }
+  "$OUT/gating_case/obj/Vquadrille_hist_tb" +test=gating +period_ns=1 > "$OUT/gating_case.log" 2>&1
+  if grep -q 'BENCH FAIL gate .* while it must be closed' "$OUT/gating_case.log"; then
+    echo "PASS gating case: $case rejected"
+  else
+    echo "FAIL gating case: $case accepted, but the channel gates never close"
+    status=1
+  fi
+fi
+
 exit $status
