@@ -168,8 +168,9 @@ record layout is in Quadrille-HIST interface, section Return records. The
 ``channel`` field counts within the slice, so the SoC tells slices apart by
 their stream port.
 
-The block holds up to 66 records, 64 in the return queue and 2 in the output buffer. A longer stall pauses readout but events
-are still taken, so a low ``m_axis_tready`` costs latency and never data.
+The block holds up to 66 records, 64 in the return queue and 2 in the
+output buffer. A longer stall pauses readout but events are still taken, so
+a low ``m_axis_tready`` costs latency and never data.
 
 Scan
 ----
