@@ -23,6 +23,7 @@ full-pass-a        31d1767    droute   -1.4     -1.4     +8.1    0          0   
 cts-balance        4c0d8d7    grt      -0.8     -0.8     +8.5    0          --      --      clock tree skew
 full-pass-b        4c0d8d7    finish   +2.7     0        +0.1    0          0       6,632   full pass
 full-pass-b-eco    fc4e88e+   eco      -37.3    -714.8   -26.5   0          0       --      full pass
+bench-survivors    0caca3e    bench    --       --       --      --         --      --      testbench
 cts-reorder        eadc3ed+   cts      +21.2    0        +7.2    --         --      6,413   closure
 cts-slew-c         eadc3ed+   grt      +8.9     0        +15.0   0          --      6,482   closure
 cts-slew-d         f14dfe4    grt      +8.6     0        +14.8   0          --      6,486   closure
