@@ -112,5 +112,5 @@ check-trunk-bad: $(BUILD)/5_cts.odb
 # LAYOUT PICTURE
 picture: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS)
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
 	@echo "picture: $(BUILD)/layout.png"
