@@ -1053,6 +1053,21 @@ module quadrille_hist_tb;
     write_register(WALK_STEP_ADDRESS, {24'h0, walk_step});
   endtask
 
+  // Every reset is held while test_mode falls, so the block leaves test mode
+  // from reset as it entered it.
+  task automatic leave_test_mode(input string what);
+    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b0);
+    #(4.0 * scan_period);
+    test_mode = 1'b0;
+    scan_running = 0;
+    #20;
+    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b1);
+    bus_release();
+    wait_all_idle(2000.0, what);
+    check_core_reset(what);
+    restore_walk_step();
+  endtask
+
   // TEST: ORDINARY TRAFFIC, HITS AND FORWARD PATH
 
   // A background reader of the walk table meets the walk lookups of the channels in READOUT.
@@ -1781,17 +1796,7 @@ module quadrille_hist_tb;
     check(seen_idle, "test mode: channel 0 never reached IDLE");
     $display("test mode: channel 0 IDLE %0.0f scan_clk cycles after rst_core_n", ($realtime - release_time) / scan_period);
 
-    // back to functional mode
-    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b0);
-    #(4.0 * scan_period);
-    test_mode = 1'b0;
-    scan_running = 0;
-    #20;
-    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b1);
-    bus_release();
-    wait_all_idle(2000.0, "after test mode");
-    check_core_reset("after test mode");
-    restore_walk_step();
+    leave_test_mode("after test mode");
   endtask
 
   // TEST: RESETS TOGETHER FROM A RANDOM START
@@ -2105,17 +2110,7 @@ module quadrille_hist_tb;
     #(HOLD_NS);
     check(gate_faults == faults, "shift mode: a gate did not pass every scan_clk edge");
 
-    // back to functional mode
-    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b0);
-    #(4.0 * scan_period);
-    test_mode = 1'b0;
-    scan_running = 0;
-    #20;
-    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b1);
-    bus_release();
-    wait_all_idle(2000.0, "after shift mode");
-    check_core_reset("after shift mode");
-    restore_walk_step();
+    leave_test_mode("after shift mode");
   endtask
 
   task automatic test_gating();
