@@ -273,7 +273,9 @@ dict for {name pins} $slow_signals {
   lappend lines [format "wire buffer on %s for %d of its %d slow pins" $name [llength $far] [llength $pins]]
 }
 
-# Repairs. repair_design estimates the wires of the nets that it rebuilds.
+# Repairs. repair_design finds no estimated parasitics in this session and
+# falls back on wire-load models (EST-0027), so it misses long routed wires.
+# Those were mended above from the slews of the finish stage's SPEF.
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin -verbose
 if {[worst_slack -max] < 0} {
