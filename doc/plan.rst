@@ -348,7 +348,7 @@ Memories
 memory                     macro                                 count        owner                 clocks
 =========================  ====================================  ===========  ====================  ==========================
 histogram banks 0 and 1    ``fakeregfile_128x64``, two-port,     2 per        ``accumulator``       both ports on
-                           8.36 x 33.6 um                        channel (10)                       ``clk_core_channel[n]``
+                           8.36 x 33.6 um                        channel, 10                        ``clk_core_channel[n]``
 walk table, bank by        ``fakeram7_64x28``, single-port,      2            ``walk_stage``, bus   ``clk_core_readout``
 index bit 0                14.63 x 6.0 um                                     through handshake
 return queue, bank by      ``fakeregfile_32x46``, two-port,      2            ``return_queue``      write on readout, read on

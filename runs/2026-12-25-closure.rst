@@ -109,3 +109,87 @@ enable path.
 
 Not checked at global route: the trunk report at SS and FF and in the shift
 mode. Figures after detailed routing come from the clean rebuild below.
+
+ECO stage on run full-pass-b
+----------------------------
+
+The ECO stage was rewritten for register clock pins only, buffers sized to
+their load at sign-off's own bar (60 ps at TT, with TT loaded as a third
+corner), and long-wire slew pins mended by a stronger driver or a buffer at
+the wire's midpoint before ``repair_design``. Run ``eco-b`` (commit
+d4409f7, three threads, 7,263 s, about 100 minutes of it detailed routing)
+took the finished database of run full-pass-b:
+
+===============================  ==============  ==============
+figure (sign-off on the result)  full-pass-b     eco-b
+===============================  ==============  ==============
+setup SS, func                   +2.7 ps         +5.8 ps
+hold FF, func and shift          +0.09 ps        +0.11 ps
+signal slew pins over 320 ps     22              0 (289.9 ps)
+clock pins over 60 ps at TT      13 (103.0 ps)   0 (57.35 ps)
+scan_clk port buffer             missing         present
+cells                            47,663          47,677
+===============================  ==============  ==============
+
+It placed four clock-pin buffers (three BUFx2, one BUFx3), resized four
+drivers, put five midpoint buffers in and three hold buffers, and routed
+with 0 violations. The stage itself then stopped on its own guard, so its
+outputs carry the name ``7_eco_failed``: in the flow's merged-mode view,
+hold at FF fell from -0.01 to -0.8 ps on the output path to ``ahb_hresp``
+timed on scan_clk. Sign-off's shift mode reads +11.1 ps on that port. The
+guard is left as written, because the stage should not pass on a worse
+figure in the view it repairs in. Not run on the ECO database: the trunk
+report, the scan shift simulation, the idle ratio and the views. The
+sign-off command's skew figure (registers only) rose from 155.5 to
+163.7 ps, because the clock-pin buffers delay their pins by 8 to 10 ps.
+
+The clean rebuild below carries the fixes in the stages that made the
+misses, so the ECO stage is not needed on it.
+
+Clean rebuild (run clean-1)
+---------------------------
+
+``make signoff`` ran in a fresh clone of commit f14dfe4 with ``build/`` an
+empty link under /var/cache and eight threads (``FLOW_THREADS=8``). Stage
+times: synthesis to placement 10 minutes, clock tree 365 s, routing
+6,312 s (global route overflow 0, detailed routing 17,603 / 2,054 / 1,383 /
+47 / 0 violations), finish 74 s.
+
+The sign-off step of that run failed three checks, and nothing in the
+design: ``clocks`` and ``electrical`` on rows of ``signoff/pending`` under
+which nothing failed any more (``remove the row``), and ``record`` on the
+figures of run full-pass-b. With the rows removed, ``signoff run
+signoff/quadrille_hist.toml -D build=<clean-1> --record`` on the same
+database gave::
+
+    SIGNOFF PASS quadrille_hist: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==============================  ==============  ==============
+figure                          full-pass-b     clean-1
+==============================  ==============  ==============
+setup, worst (sign-off)         +2.7 ps         +23.6 ps
+hold, worst (sign-off)          +0.1 ps         +4.6 ps (shift, FF)
+clock pins over 60 ps at TT     13              0 (38.7 ps)
+signal slew pins over 320 ps    22              0 (274.8 ps)
+scan_clk port buffer            missing         present
+hold buffers, area              4,272, 311 um2  2,025, 148 um2
+cells, finished                 47,663          45,549
+cell area (sign-off)            6,507.5 um2     6,373.0 um2
+utilization (final check)       57.3%           56.5%
+clk_core skew / insertion, SS   76.6 / 296.6    63.3 / 302.8
+clk_fe skew / insertion, SS     48.3 / 290.3    54.3 / 320.2
+hclk skew / insertion, SS       22.1 / 147.9    41.2 / 178.2
+idle ratio (TT)                 11.35%          11.84%
+SLVT share                      8.7%            9.3%
+power, workload (TT)            84.3 mW         84.6 mW
+IR drop VDD / VSS               0.84 / 0.91%    0.91 / 0.87%
+==============================  ==============  ==============
+
+The worst setup path is again the estimator's class compare (channel 2,
+``stage1_pair_sums`` to ``stage2_class``). The worst hold is an input path
+from ``fe_event[150]`` in the shift mode at FF and a scan-in step
+(``summary_done`` to ``out_of_range_count[8]/SI``) in the functional mode at
+FF (+8.0 ps). Hold keeps 4.6 ps, under the 5 ps aimed at for margin across
+rebuilds; setup keeps 23.6 ps. clk_fe's insertion rose by 30 ps with the
+repeaters between the fence and the north-west strips, and stays 30 ps
+inside the limit.

@@ -24,7 +24,9 @@ cts-balance        4c0d8d7    grt      -0.8     -0.8     +8.5    0          --  
 full-pass-b        4c0d8d7    finish   +2.7     0        +0.1    0          0       6,632   full pass
 full-pass-b-eco    fc4e88e+   eco      -37.3    -714.8   -26.5   0          0       --      full pass
 bench-survivors    0caca3e    bench    --       --       --      --         --      --      testbench
+eco-b              d4409f7    eco      +5.8     0        +0.1    0          0       --      closure
 cts-reorder        eadc3ed+   cts      +21.2    0        +7.2    --         --      6,413   closure
 cts-slew-c         eadc3ed+   grt      +8.9     0        +15.0   0          --      6,482   closure
 cts-slew-d         f14dfe4    grt      +8.6     0        +14.8   0          --      6,486   closure
+clean-1            f14dfe4    signoff  +23.6    0        +4.6    0          0       6,373   closure, trunk report
 =================  =========  =======  =======  =======  ======  =========  ======  ======  ============================
