@@ -193,3 +193,16 @@ FF (+8.0 ps). Hold keeps 4.6 ps, under the 5 ps aimed at for margin across
 rebuilds; setup keeps 23.6 ps. clk_fe's insertion rose by 30 ps with the
 repeaters between the fence and the north-west strips, and stays 30 ps
 inside the limit.
+
+A second ``make signoff`` in the same checkout, pulled to commit dc27ed6
+(rows removed, figures recorded), found every stage up to date and rebuilt
+nothing. Its sign-off step gave ``SIGNOFF PASS quadrille_hist: 28 passed``,
+and ``signoff run signoff/quadrille_hist.toml -D build=<clean-1> --release``
+gave ``SIGNOFF PASS quadrille_hist: 29 passed`` with the release bars.
+The second run's own checks all passed: the testbench with the four-state
+check and both bad cases, the trunk report (six sessions), the idle ratio
+(11.84%), the final checks, the scan shift simulation (8 chains, 1,024 of
+1,024 samples) and, new in it, ``make views`` and the views read-back (SS,
+TT and FF, port timing within 1 ps, early outputs at most 23.6 ps
+optimistic against the 30 ps allowed). The ECO stage was not run on run
+clean-1, since nothing was left for it.

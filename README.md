@@ -20,14 +20,16 @@ brown, clock and reset control in lime, clock-tree cells grey). The labelled
 boxes are the 14 SRAMs (ten histogram banks, two walk tables, two return
 queue banks), and the small box at the bottom centre is the clock fence.
 
-The block is signed off on run clean-1. `make signoff` in a clean checkout
-of commit f14dfe4 rebuilt every stage to GDS on eight threads, and the
-project's own checks passed on its finished database. Its sign-off step
-failed only on three stale rows of `signoff/pending` and on the record of
-the previous run's figures; with the rows removed, `signoff run
-signoff/quadrille_hist.toml -D build=... --record` on the same database gave
-SIGNOFF PASS and wrote `runs/signoff.csv`. The table gives each target
-against that run's figures.
+The block is signed off on run clean-1, and release 1.0 is that run's
+database. `make signoff` in a clean checkout of commit f14dfe4 rebuilt every
+stage to GDS on eight threads. Its sign-off step failed only on three stale
+rows of `signoff/pending` and on the record of the previous run's figures;
+with the rows removed, `signoff run ... --record` on the same database gave
+SIGNOFF PASS and wrote `runs/signoff.csv`. A second `make signoff` in that
+checkout at commit dc27ed6, whose stages were all up to date, gave SIGNOFF
+PASS with every one of the project's own checks passing, and `signoff run
+signoff/quadrille_hist.toml --release` on the database gave SIGNOFF PASS
+(29 checks). The table gives each target against run clean-1's figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -74,6 +76,15 @@ Open:
   across rebuilds (closure record).
 - Figures that rest on the SRAMs' typical-only views are estimates: power,
   IR drop and paths through the macros.
+
+## Release 1.0
+
+Release 1.0 is the layout of run clean-1, built by commit f14dfe4 and
+tagged `v1.0` on the commit that records it. `make views` in a build of
+that commit writes what integration receives (GDS, netlists, SPEF, the SDC
+of both modes, LEF and a Liberty model for SS, TT and FF), and
+`doc/integration.rst` describes them. Nothing listed under Open blocks the
+release bars.
 
 ## Documents
 
