@@ -203,6 +203,6 @@ The second run's own checks all passed: the testbench with the four-state
 check and both bad cases, the trunk report (six sessions), the idle ratio
 (11.84%), the final checks, the scan shift simulation (8 chains, 1,024 of
 1,024 samples) and, new in it, ``make views`` and the views read-back (SS,
-TT and FF, port timing within 1 ps, early outputs at most 23.6 ps
+TT and FF, port timing within 1 ps, early outputs at most 23.1 ps
 optimistic against the 30 ps allowed). The ECO stage was not run on run
 clean-1, since nothing was left for it.
