@@ -9,9 +9,10 @@ bus select. Clocks, resets and scan control can be shared between slices.
 Behaviour at the ports is defined in Quadrille-HIST interface, and the design
 inside the block in Quadrille-HIST design plan.
 
-The figures in these notes come from run full-pass-b: its finished database,
-the views written from it by the scripts of ``make views``, and its record
-(First full pass to GDS and sign-off).
+The figures in these notes come from run clean-1, a ``make signoff`` of
+commit f14dfe4 in a clean checkout: its finished database, the views written
+from it by the scripts of ``make views``, and its record (Closure of the four
+sign-off misses, section Clean rebuild).
 
 Pins
 ----
@@ -64,13 +65,15 @@ the pin), in ps:
 ============  ===========  ===========  ===========
 clock         SS           TT           FF
 ============  ===========  ===========  ===========
-``clk_core``  193 to 283   146 to 217   120 to 183
-``clk_fe``    211 to 282   160 to 216   133 to 188
-``hclk``      105 to 132   82 to 105    69 to 92
+``clk_core``  209 to 293   162 to 220   135 to 182
+``clk_fe``    233 to 313   183 to 240   155 to 202
+``hclk``      114 to 166   90 to 128    78 to 108
 ============  ===========  ===========  ===========
 
-With the 5% derates, the trunk report of run full-pass-b puts the latest
-clk_core register at 296.6 ps at SS.
+With the 5% derates, the trunk report of run clean-1 puts the latest
+clk_core sink at 302.8 ps at SS. That sink is the write clock of an SRAM in
+channel 2, and the latest register follows at 297.0 ps on the same
+parasitics.
 
 Resets
 ------
@@ -136,10 +139,10 @@ and early for the minimum:
 ==================  ===============  ===============  ===============
 clock               SS (late/early)  TT               FF
 ==================  ===============  ===============  ===============
-``clk_core``        242.2 / 207.5    184.0 / 158.4    153.1 / 131.8
-``clk_fe``          269.0 / 228.7    203.4 / 174.1    168.4 / 144.7
-``hclk``            130.8 / 112.6    100.4 / 86.7     84.9 / 73.4
-``scan_clk``        247.4 / 210.3    186.7 / 159.8    154.1 / 132.6
+``clk_core``        254.3 / 217.2    195.1 / 167.0    163.1 / 140.3
+``clk_fe``          284.0 / 240.8    217.7 / 185.9    182.0 / 156.8
+``hclk``            144.2 / 123.1    112.5 / 96.6     95.6 / 82.6
+``scan_clk``        290.4 / 249.3    218.6 / 189.0    179.2 / 155.8
 ==================  ===============  ===============  ===============
 
 These arrivals include the 5% derates and the BUFx2 at the clock pin, as
@@ -198,7 +201,8 @@ resets at 1, set ``test_mode`` and ``scan_en`` to 1, and clock ``scan_clk``
 at up to 100 MHz. The muxes in front of the clock roots then pass
 ``scan_clk`` and every clock gate is held open. A full load takes 1,190
 cycles, the longest chain. The lengths are those of the chain list of run
-full-pass-b, and a later layout can change them. Only shift has a sign-off
+clean-1, which the clock tree stage re-orders without moving a flop to
+another chain, and a later layout can change them. Only shift has a sign-off
 mode and a delivered SDC. Capture (``scan_en`` at 0 with ``test_mode`` at 1)
 is timed only in the flow, where both are left free.
 
@@ -210,12 +214,12 @@ grid connects to the M7 supply straps from M8. Sign-off measured, at TT
 (0.7 V, 25 C) over the workload window of the testbench:
 
 ===============================  ==================
-figure                           run full-pass-b
+figure                           run clean-1
 ===============================  ==================
-total power                      84.3 mW
-of it in the clock               4.45 mW
-static IR drop, VDD              0.84% (5.9 mV)
-static IR drop, VSS              0.91% (6.4 mV)
+total power                      84.6 mW
+of it in the clock               4.74 mW
+static IR drop, VDD              0.91% (6.4 mV)
+static IR drop, VSS              0.87% (6.1 mV)
 ===============================  ==================
 
 The limit is 3% per rail, from the M7 pins to the cells. The drop in the SoC
@@ -227,8 +231,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the finished database and its SPEF
-into the build folder, each corner in sessions of its own (about 9 minutes
-on run full-pass-b's database). Nothing of it is committed.
+into the build folder, each corner in sessions of its own (about 6 minutes
+on eight threads for run clean-1's database). Nothing of it is committed.
 
 ==================================  ===============================================
 file                                content
@@ -278,15 +282,15 @@ late clock-to-output must agree within 1 ps. That is far above rounding, and
 below what a model would be off by if it were written with the BUFx2 at the
 clock pin (3 to 5 ps), with the derates (5% of the path) or at another
 corner (30 ps and more). The early clock-to-output may read at most 30 ps
-optimistic. The largest differences on the views of run full-pass-b (the
-check took about 6 minutes):
+optimistic. The largest differences on the views of run clean-1 (the check
+took about 3 minutes on eight threads):
 
 ======  ==========================  ===================
 corner  setup, hold and late (ps)   early (ps)
 ======  ==========================  ===================
-SS      0.001                       23.6
-TT      0.001                       16.2
-FF      0.001                       11.9
+SS      0.001                       23.1
+TT      0.001                       15.7
+FF      0.001                       12.0
 ======  ==========================  ===================
 
 The reset pins are left out of the comparison, since their 1 ns bound ignores
