@@ -1053,8 +1053,18 @@ module quadrille_hist_tb;
     write_register(WALK_STEP_ADDRESS, {24'h0, walk_step});
   endtask
 
-  // Every reset is held while test_mode falls, so the block leaves test mode
-  // from reset as it entered it.
+  // test_mode rises and falls only while every reset is held, so the block
+  // enters and leaves test mode from reset.
+  task automatic enter_test_mode();
+    bus_acquire();
+    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b0);
+    #20;
+    test_mode = 1'b1;
+    scan_running = 1;
+    #(8.0 * scan_period);
+    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b1);
+  endtask
+
   task automatic leave_test_mode(input string what);
     set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b0);
     #(4.0 * scan_period);
@@ -1772,13 +1782,7 @@ module quadrille_hist_tb;
     logic [31:0] data;
     real release_time;
     bit seen_idle = 0;
-    bus_acquire();
-    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b0);
-    #20;
-    test_mode = 1'b1;
-    scan_running = 1;
-    #(8.0 * scan_period);
-    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b1);
+    enter_test_mode();
     release_time = $realtime;
     repeat (4) @(posedge scan_clk);
     scan_read(ID_ADDRESS, response, data);
@@ -2085,13 +2089,7 @@ module quadrille_hist_tb;
   // first brought out of reset on scan_clk, where every gate must be closed with scan_en low.
   task automatic shift_mode_gates();
     int faults = gate_faults;
-    bus_acquire();
-    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b0);
-    #20;
-    test_mode = 1'b1;
-    scan_running = 1;
-    #(8.0 * scan_period);
-    set_resets(RESET_CORE | RESET_FE | RESET_AHB, 1'b1);
+    enter_test_mode();
     repeat (200) @(posedge scan_clk);
     #(HOLD_NS);
     gates_closed_core = 1;
