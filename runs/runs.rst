@@ -28,5 +28,5 @@ eco-b              d4409f7    eco      +5.8     0        +0.1    0          0   
 cts-reorder        eadc3ed+   cts      +21.2    0        +7.2    --         --      6,413   closure
 cts-slew-c         eadc3ed+   grt      +8.9     0        +15.0   0          --      6,482   closure
 cts-slew-d         f14dfe4    grt      +8.6     0        +14.8   0          --      6,486   closure
-clean-1            f14dfe4    signoff  +23.6    0        +4.6    0          0       6,373   closure, trunk report
+clean-1            f14dfe4    signoff  +23.6    0        +4.6    0          0       6,373   closure (release 1.0)
 =================  =========  =======  =======  =======  ======  =========  ======  ======  ============================
