@@ -57,16 +57,29 @@ else
   status=1
 fi
 
+# BAD CASES
+# A case edits one RTL file through a sed script. The copy goes to $OUT/NAME,
+# and the RTL list with the copy in the file's place is printed. A case that
+# changes nothing fails.
+patched_rtl() {
+  local name=$1 case=$2 file=$3
+  local copy="$OUT/$name/$(basename "$file")"
+  mkdir -p "$OUT/$name"
+  sed -f "$case" "$file" > "$copy"
+  if cmp -s "$file" "$copy"; then
+    return 1
+  fi
+  echo "$RTL" | tr ' ' '\n' | sed "s#^$file\$#$copy#"
+}
+
 # The case leaves tvalid without its reset in a copy of the RTL, and the
 # four-state check must see it unknown.
 case=tests/cases/xcheck_unreset_tvalid.sed
-mkdir -p "$OUT/xcheck_case"
-sed -f "$case" rtl/axis_output.sv > "$OUT/xcheck_case/axis_output.sv"
-if cmp -s rtl/axis_output.sv "$OUT/xcheck_case/axis_output.sv"; then
+if ! case_rtl=$(patched_rtl xcheck_case "$case" rtl/axis_output.sv); then
   echo "FAIL xcheck case: $case changes nothing"
   status=1
 else
-  four_state xcheck_case $(echo "$RTL" | tr ' ' '\n' | sed "s#^rtl/axis_output.sv\$#$OUT/xcheck_case/axis_output.sv#")
+  four_state xcheck_case $case_rtl
   if grep -q 'BENCH FAIL unknown control output' "$OUT/xcheck_case.log"; then
     echo "PASS xcheck case: $case rejected"
   else
@@ -75,18 +88,15 @@ else
   fi
 fi
 
-# The case holds every channel's clk_core gate open in a copy of the RTL, and the gating run must see
-# a gate pass edges while the block is idle.
+# The case holds every channel's clk_core gate open in a copy of the RTL, and
+# the gating run must see a gate pass edges while the block is idle.
 case=tests/cases/gating_open_channel.sed
-mkdir -p "$OUT/gating_case"
-sed -f "$case" rtl/hist_channel.sv > "$OUT/gating_case/hist_channel.sv"
-if cmp -s rtl/hist_channel.sv "$OUT/gating_case/hist_channel.sv"; then
+if ! case_rtl=$(patched_rtl gating_case "$case" rtl/hist_channel.sv); then
   echo "FAIL gating case: $case changes nothing"
   status=1
 else
   verilator --binary --timing -j 2 -Wno-fatal --top-module quadrille_hist_tb -Mdir "$OUT/gating_case/obj" \
-    $(echo "$RTL" | tr ' ' '\n' | sed "s#^rtl/hist_channel.sv\$#$OUT/gating_case/hist_channel.sv#") \
-    tb/quadrille_hist_tb.sv tb/quadrille_hist_gates.sv > "$OUT/gating_case/build.log" 2>&1 \
+    $case_rtl tb/quadrille_hist_tb.sv tb/quadrille_hist_gates.sv > "$OUT/gating_case/build.log" 2>&1 \
     || { tail -20 "$OUT/gating_case/build.log"; exit 1; }
   "$OUT/gating_case/obj/Vquadrille_hist_tb" +test=gating +period_ns=1 > "$OUT/gating_case.log" 2>&1
   if grep -q 'BENCH FAIL gate .* while it must be closed' "$OUT/gating_case.log"; then
