@@ -133,24 +133,29 @@ proc statistics {values} {
     mean [expr {$sum / [llength $values]}] max [tcl::mathfunc::max {*}$values]]
 }
 
-# ROUTING FIGURES
-# Runs a command with its messages copied to a log, for figures that the
-# tools print but do not return
-# Loads grouped by place, halved along the longer side until each group
-# spans at most span um (width plus height)
-proc split_groups {loads span} {
+# Width plus height of the box around the cells of some pins, in um
+proc load_span {loads} {
   set xs [lmap iterm $loads {lindex [location [$iterm getInst]] 0}]
   set ys [lmap iterm $loads {lindex [location [$iterm getInst]] 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] < 2 || $width + $height <= $span} {
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Loads cut in two halves by place along the longer side of their box
+proc halves {loads} {
+  set xs [lmap iterm $loads {lindex [location [$iterm getInst]] 0}]
+  set ys [lmap iterm $loads {lindex [location [$iterm getInst]] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap pair [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [location [$iterm getInst]] $axis]}]] {lindex $pair 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+
+# Loads grouped by place, halved until each group spans at most span um
+proc split_groups {loads span} {
+  if {[llength $loads] < 2 || [load_span $loads] <= $span} {
     return [list $loads]
   }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [location [$iterm getInst]] $axis]}]]
-  set half [expr {[llength $sorted] / 2}]
-  set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
-  set high [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
+  lassign [halves $loads] low high
   return [concat [split_groups $low $span] [split_groups $high $span]]
 }
 
@@ -237,12 +242,7 @@ proc repair_clock_slew {bar split_buffer} {
       lappend actions "$label [llength $places] buffers toward the loads"
     } elseif {[$driver getMaster] eq $largest && [llength $loads] >= 2
               && ([llength $loads] >= $many_loads || $distance <= $move_distance)} {
-      set xs [lmap iterm $loads {lindex [location [$iterm getInst]] 0}]
-      set ys [lmap iterm $loads {lindex [location [$iterm getInst]] 1}]
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-      set sorted [lmap pair [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [location [$iterm getInst]] $axis]}]] {lindex $pair 0}]
-      set half [expr {[llength $sorted] / 2}]
-      foreach group [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
+      foreach group [halves $loads] {
         insert_buffer -buffer_cell $split_buffer -net [$net getName] -load_pins [sta_pins $group] \
           -buffer_name clock_slew_split -location [centre $group]
         lappend new_nets [[lindex $group 0] getNet]
@@ -262,6 +262,9 @@ proc repair_clock_slew {bar split_buffer} {
   return [dict create actions $actions nets $new_nets]
 }
 
+# ROUTING FIGURES
+# Runs a command with its messages copied to a log, for figures that the
+# tools print but do not return
 proc logged {log args} {
   utl::teeFileBegin $log
   set status [catch {uplevel 1 $args} result options]
