@@ -84,7 +84,10 @@ tagged `v1.0` on the commit that records it. `make views` in a build of
 that commit writes what integration receives (GDS, netlists, SPEF, the SDC
 of both modes, LEF and a Liberty model for SS, TT and FF), and
 `doc/integration.rst` describes them. Nothing listed under Open blocks the
-release bars.
+release bars. Later commits change `flow/backend.tcl` without changing
+what it builds (a tree and global-route rerun on clean-1's placement gave
+the same reports), so a build of a later commit reruns the stages from the
+clock tree on.
 
 ## Documents
 
