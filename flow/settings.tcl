@@ -103,3 +103,34 @@ set clock_slew_target 50
 # Clock of each chain, chain n running from scan_in[n] to scan_out[n]
 set scan_chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_fe clk_fe hclk}
 set scan_port_buffer BUFx2_ASAP7_75t_[lindex $vt_flavours 0]
+
+# SPARE CELLS
+# Each cluster holds one cell of every kind below, with a tie cell that holds
+# all their inputs low. The hold buffer is the RVT BUFx2 that hold repair
+# picks, so a metal-only hold fix matches the flow's own.
+set spare_prefix spare
+set spare_cluster_cells {
+  inv    INVx2_ASAP7_75t_L
+  buf    BUFx4_ASAP7_75t_L
+  hold   BUFx2_ASAP7_75t_R
+  nand2  NAND2x1_ASAP7_75t_L
+  nor2   NOR2x1_ASAP7_75t_L
+  aoi21  AOI21x1_ASAP7_75t_L
+  oai21  OAI21x1_ASAP7_75t_L
+  xor2   XOR2x2_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_[lindex $vt_flavours 0]
+# Distances are |dx| + |dy| from a standard cell's centre to the centre of
+# its nearest cluster, in um. Clusters are placed for the step, and the
+# limit leaves 2 um for legalization.
+set spare_step 18.0
+set spare_distance_limit 20.0
+
+# Spare scan flops on the leaves of each gated region, named as gate_region
+# names them. They stay off the scan chains.
+set spare_flop SDFHx1_ASAP7_75t_[lindex $vt_flavours 0]
+set spare_flops_per_region 2
+set spare_flop_regions {
+  clk_core {channel0 channel1 channel2 channel3 channel4 readout output}
+  clk_fe   {fe_channel0 fe_channel1 fe_channel2 fe_channel3 fe_channel4}
+}
