@@ -76,28 +76,33 @@ trunk-report-cts: $(BUILD)/5_cts.odb
 
 # Each tests/cases/trunk_RULE.tcl breaks one rule of the trunk report on the
 # built tree, and the report must fail for that rule. The cases run at TT,
-# where every rule applies. A rule counts only with a line that the unchanged
-# tree does not give, since the tree at placement parasitics can already fail
-# slew there.
+# where every rule applies, the scan_clk cases (trunk_scan_*) in shift mode and
+# the others in functional mode. A rule counts only with a line that the
+# unchanged tree in the same mode does not give, since the tree at placement
+# parasitics can already fail slew or scan_clk skew there.
 TRUNK_CASES = $(wildcard tests/cases/trunk_*.tcl)
 
 check-trunk-bad: export TRUNK_ODB = $(BUILD)/5_cts.odb
 check-trunk-bad: export TRUNK_CORNER = TT
 check-trunk-bad: $(BUILD)/5_cts.odb
 	@mkdir -p $(LOGS)
-	@printf '%s\n' trunk_unchanged $(TRUNK_CASES) | xargs -P $(TRUNK_JOBS) -I @ sh -c \
-	  'log=$(LOGS)/case_$$(basename $$1 .tcl).log; \
-	  if [ $$1 != trunk_unchanged ]; then export TRUNK_CASE=$$1; fi; \
+	@printf '%s\n' trunk_unchanged_func trunk_unchanged_shift $(TRUNK_CASES) | xargs -P $(TRUNK_JOBS) -I @ sh -c \
+	  'name=$$(basename $$1 .tcl); log=$(LOGS)/case_$$name.log; \
+	  case $$name in trunk_unchanged_*) ;; *) export TRUNK_CASE=$$1;; esac; \
+	  case $$name in *_shift|trunk_scan_*) export TRUNK_MODE=shift;; *) export TRUNK_MODE=func;; esac; \
 	  FLOW_THREADS=1 $(OPENROAD) scripts/trunk_report.tcl > $$log 2>&1; echo $$? > $$log.status' sh @
-	@status=0; unchanged=$(LOGS)/case_trunk_unchanged.log; \
-	if ! grep -q '^session time' $$unchanged; then \
-	  echo "unchanged tree: no report"; tail -5 $$unchanged; exit 1; \
-	fi; \
-	grep '^FAIL' $$unchanged > $$unchanged.fail; \
-	echo "unchanged tree: $$(if [ -s $$unchanged.fail ]; then head -1 $$unchanged.fail | cut -c1-150; else echo PASS; fi)"; \
+	@status=0; for mode in func shift; do \
+	  unchanged=$(LOGS)/case_trunk_unchanged_$$mode.log; \
+	  if ! grep -q '^session time' $$unchanged; then \
+	    echo "unchanged tree, $$mode mode: no report"; tail -5 $$unchanged; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$unchanged > $$unchanged.fail; \
+	  echo "unchanged tree, $$mode mode: $$(if [ -s $$unchanged.fail ]; then head -1 $$unchanged.fail | cut -c1-150; else echo PASS; fi)"; \
+	done; \
 	for case in $(TRUNK_CASES); do \
 	  rule=$$(basename $$case .tcl); rule=$${rule#trunk_}; log=$(LOGS)/case_trunk_$$rule.log; \
-	  line=$$(grep "^FAIL $$rule:" $$log | grep -vxF -f $$unchanged.fail | head -1); \
+	  case $$rule in scan_*) mode=shift;; *) mode=func;; esac; \
+	  line=$$(grep "^FAIL $$rule:" $$log | grep -vxF -f $(LOGS)/case_trunk_unchanged_$$mode.log.fail | head -1); \
 	  if [ "$$(cat $$log.status)" = 0 ]; then \
 	    echo "$$case: accepted, but it breaks $$rule"; status=1; \
 	  elif [ -n "$$line" ]; then \

@@ -52,16 +52,22 @@ if {[info exists ::env(TRUNK_SUMMARY)]} {
       foreach failure [dict get $record failures] {
         lappend failures "$failure ($corner $mode)"
       }
-      set sections [expr {$mode eq "func" ? {domains gates slew} : {slew}}]
+      set sections [expr {$mode eq "func" ? {domains gates slew} : {domains latencies slew}}]
       foreach section $sections {
         if {![dict exists $record $section] || ![llength [dict get $record $section]]} {
           lappend failures "section: the $corner $mode session has no $section table"
         }
       }
-      if {$mode eq "func" && [dict exists $record domains]} {
-        foreach clock [dict keys $clock_roots] {
-          if {![dict exists $record domains $clock]} {
-            lappend failures "section: the $corner $mode session has no $clock domain"
+      set clocks [expr {$mode eq "func" ? [dict keys $clock_roots] : "scan_clk"}]
+      foreach clock $clocks {
+        if {[dict exists $record domains] && ![dict exists $record domains $clock]} {
+          lappend failures "section: the $corner $mode session has no $clock domain"
+        }
+      }
+      if {$mode eq "shift" && [dict exists $record latencies]} {
+        foreach tree [dict keys $clock_roots] {
+          if {![dict exists $record latencies $tree]} {
+            lappend failures "section: the $corner $mode session has no scan_clk latency of the $tree tree"
           }
         }
       }
@@ -81,19 +87,24 @@ if {[info exists ::env(TRUNK_SUMMARY)]} {
   lappend lines [format "limits: insertion %.0f ps and skew %.0f ps per domain, gates at most %d buffers below the root, clock-tree pin slew %.0f ps at %s" \
     $insertion_limit $skew_limit $gate_level_limit $slew_limit $slew_corner]
 
-  # Domains and gates, functional mode
+  # Domains, the functional clocks and scan_clk in shift mode
   set header [format "%-10s %6s" domain sinks]
   foreach corner $corners {
     append header [format " %13s" "${corner}_ins/skew"]
   }
   lappend lines "" $header
+  set domains {}
   foreach clock [dict keys $clock_roots] {
+    lappend domains func $clock
+  }
+  lappend domains shift scan_clk
+  foreach {mode clock} $domains {
     set line ""
     set sinks -
     foreach corner $corners {
       set cell -
-      if {[dict exists $records $corner func domains $clock]} {
-        set domain [dict get $records $corner func domains $clock]
+      if {[dict exists $records $corner $mode domains $clock]} {
+        set domain [dict get $records $corner $mode domains $clock]
         set sinks [dict get $domain sinks]
         set cell [format "%.1f/%.1f" [dict get $domain insertion] [dict get $domain skew]]
       }
@@ -102,6 +113,34 @@ if {[info exists ::env(TRUNK_SUMMARY)]} {
     lappend lines [format "%-10s %6s" $clock $sinks]$line
   }
 
+  # scan_clk latency by tree and region
+  set header [format "%-22s %6s" "scan_clk latency" sinks]
+  foreach corner $corners {
+    append header [format " %20s" ${corner}_min/mean/max]
+  }
+  lappend lines "" $header
+  set latency_names {}
+  foreach corner $corners {
+    if {[dict exists $records $corner shift latencies]} {
+      lappend latency_names {*}[dict keys [dict get $records $corner shift latencies]]
+    }
+  }
+  foreach name [lsort -dictionary -unique $latency_names] {
+    set sinks -
+    set line ""
+    foreach corner $corners {
+      set cell -
+      if {[dict exists $records $corner shift latencies $name]} {
+        set s [dict get $records $corner shift latencies $name]
+        set sinks [dict get $s count]
+        set cell [format "%.1f/%.1f/%.1f" [dict get $s min] [dict get $s mean] [dict get $s max]]
+      }
+      append line [format " %20s" $cell]
+    }
+    lappend lines [format "%-22s %6s" $name $sinks]$line
+  }
+
+  # Gates, functional mode
   set header [format "%-22s %6s" gate levels]
   foreach corner $corners {
     append header [format " %8s" ${corner}_ps]
@@ -192,8 +231,9 @@ if {[info exists ::env(TRUNK_SUMMARY)]} {
 }
 
 # SESSION
-# One corner and one mode a session. Skew, insertion and gates are judged in
-# the functional mode, clock-pin slew in both.
+# One corner and one mode a session. Gates are judged in the functional mode,
+# skew and insertion in both (each functional clock, and scan_clk over all
+# three trees in shift mode), clock-pin slew in both.
 set session_start [clock seconds]
 set corner SS
 if {[info exists ::env(TRUNK_CORNER)]} {
@@ -218,6 +258,14 @@ file delete $record_name
 
 load_corner $corner $odb
 read_sdc_checked constraints/$mode.sdc
+
+# The clock gates' only rising CLK to GCLK arc is a default arc, which
+# OpenSTA drops once scan_en holds SE at 1, so no rising edge would pass a
+# gate. scan_en is left free to keep the arc. It meets the trees only at the
+# gates' SE pins, so the clock arrivals do not change otherwise.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_parasitics_and_layers
 set_wire_rc -clock -layer M5
 
@@ -340,23 +388,55 @@ foreach channel [lsort -integer $channels] {
   dict lappend planned_gates clk_fe fe_channel$channel
 }
 
-set region_lines [list [format "%-10s %-16s %6s %8s %7s %8s %8s %12s %8s" clock region levels gate_ps sinks min_ps mean_ps insertion_ps skew_ps]]
+# Insertion and skew over every sink of one domain. The scan_clk domain's
+# rules are named apart from the functional ones (scan_skew, scan_insertion).
+set rule_prefix [expr {$mode eq "shift" ? "scan_" : ""}]
+
+proc judge_domain {clock values} {
+  global failures record domain_lines insertion_limit skew_limit rule_prefix
+  set s [statistics $values]
+  if {[dict get $s count] == 0} {
+    lappend failures "structure: $clock has no sinks"
+    return
+  }
+  set insertion [dict get $s max]
+  set skew [expr {[dict get $s max] - [dict get $s min]}]
+  set result pass
+  if {$insertion > $insertion_limit} {
+    lappend failures [format "%sinsertion: %s %.1f ps over %.0f ps" $rule_prefix $clock $insertion $insertion_limit]
+    set result fail
+  }
+  if {$skew > $skew_limit} {
+    lappend failures [format "%sskew: %s %.1f ps over %.0f ps" $rule_prefix $clock $skew $skew_limit]
+    set result fail
+  }
+  dict set record domains $clock [dict create sinks [dict get $s count] insertion $insertion skew $skew]
+  lappend domain_lines [format "%-10s %7d %13.1f %8.1f %8s" $clock [dict get $s count] $insertion $skew $result]
+}
+
+proc region_line {tree region levels gate_latency s} {
+  return [format "%-10s %-16s %6s %8s %7d %8.1f %8.1f %12.1f %8.1f" $tree $region $levels $gate_latency \
+    [dict get $s count] [dict get $s min] [dict get $s mean] [dict get $s max] [expr {[dict get $s max] - [dict get $s min]}]]
+}
+
+set region_lines [list [format "%-10s %-16s %6s %8s %7s %8s %8s %12s %8s" tree region levels gate_ps sinks min_ps mean_ps insertion_ps skew_ps]]
 set domain_lines [list [format "%-10s %7s %13s %8s %8s" clock sinks insertion_ps skew_ps result]]
-if {$mode eq "func"} {
-  foreach {clock root_name} $clock_roots {
-    set root [root_inst $clock]
-    if {$root eq "NULL"} {
-      lappend failures "structure: no root $root_name for $clock"
-      continue
-    }
-    set root_net [output_net $root]
-    set ungated [tree_walk $root_net]
-    set regions [list ungated [dict create gate "" sinks [dict get $ungated sinks]]]
-    set gates [lmap gate [dict get $ungated gates] {list [gate_region $gate] $gate}]
-    foreach pair [lsort -dictionary -index 0 $gates] {
-      lassign $pair region gate
-      lappend regions $region [dict create gate $gate sinks [dict get [tree_walk [output_net $gate] 1] sinks]]
-    }
+set scan_values {}
+foreach {clock root_name} $clock_roots {
+  set root [root_inst $clock]
+  if {$root eq "NULL"} {
+    lappend failures "structure: no root $root_name for $clock"
+    continue
+  }
+  set root_net [output_net $root]
+  set ungated [tree_walk $root_net]
+  set regions [list ungated [dict create gate "" sinks [dict get $ungated sinks]]]
+  set gates [lmap gate [dict get $ungated gates] {list [gate_region $gate] $gate}]
+  foreach pair [lsort -dictionary -index 0 $gates] {
+    lassign $pair region gate
+    lappend regions $region [dict create gate $gate sinks [dict get [tree_walk [output_net $gate] 1] sinks]]
+  }
+  if {$mode eq "func"} {
     set found [lrange [dict keys $regions] 1 end]
     foreach region [dict get $planned_gates $clock] {
       if {$region ni $found} {
@@ -368,53 +448,77 @@ if {$mode eq "func"} {
         lappend failures "structure: $clock has a gate $region at its root that the plan does not place"
       }
     }
+  }
 
-    set domain_values {}
-    foreach {region entry} $regions {
-      set values [latencies [dict get $entry sinks]]
-      lappend domain_values {*}$values
-      set s [statistics $values]
-      set gate [dict get $entry gate]
-      if {$gate eq ""} {
-        set levels -
-        set gate_latency -
+  set tree_values {}
+  set unmeasured 0
+  foreach {region entry} $regions {
+    set values {}
+    foreach value [latencies [dict get $entry sinks]] {
+      if {[string is double -strict $value] && abs($value) < 1.0e6} {
+        lappend values $value
       } else {
-        set levels [buffer_levels $gate]
-        set gate_latency [format %.1f [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]]
+        incr unmeasured
+      }
+    }
+    lappend tree_values {*}$values
+    set s [statistics $values]
+    set gate [dict get $entry gate]
+    if {$gate eq ""} {
+      set levels -
+      set gate_latency -
+    } else {
+      set levels [buffer_levels $gate]
+      set gate_latency [format %.1f [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]]
+      if {$mode eq "func"} {
         dict set record gates "$clock $region" [list $levels $gate_latency]
         if {$levels > $gate_level_limit} {
           lappend failures "levels: $clock $region gate is $levels buffers below the root"
         }
       }
-      if {[dict get $s count] == 0} {
-        if {$region ne "ungated"} {
-          lappend failures "structure: $clock $region has no sinks"
-        }
-        continue
-      }
-      lappend region_lines [format "%-10s %-16s %6s %8s %7d %8.1f %8.1f %12.1f %8.1f" $clock $region $levels $gate_latency \
-        [dict get $s count] [dict get $s min] [dict get $s mean] [dict get $s max] [expr {[dict get $s max] - [dict get $s min]}]]
     }
-
-    set s [statistics $domain_values]
     if {[dict get $s count] == 0} {
-      lappend failures "structure: $clock has no sinks"
+      if {$region ne "ungated" && $mode eq "func"} {
+        lappend failures "structure: $clock $region has no sinks"
+      }
       continue
     }
-    set insertion [dict get $s max]
-    set skew [expr {[dict get $s max] - [dict get $s min]}]
-    set result pass
-    if {$insertion > $insertion_limit} {
-      lappend failures [format "insertion: %s %.1f ps over %.0f ps" $clock $insertion $insertion_limit]
-      set result fail
+    lappend region_lines [region_line $clock $region $levels $gate_latency $s]
+    if {$mode eq "shift"} {
+      dict set record latencies "$clock $region" $s
     }
-    if {$skew > $skew_limit} {
-      lappend failures [format "skew: %s %.1f ps over %.0f ps" $clock $skew $skew_limit]
-      set result fail
-    }
-    dict set record domains $clock [dict create sinks [dict get $s count] insertion $insertion skew $skew]
-    lappend domain_lines [format "%-10s %7d %13.1f %8.1f %8s" $clock [dict get $s count] $insertion $skew $result]
   }
+
+  # A sink without an arrival would drop out of the skew unseen.
+  if {$unmeasured} {
+    lappend failures "${rule_prefix}skew: $unmeasured sinks of the $clock tree have no rising clock arrival in $mode mode"
+  }
+  if {$mode eq "func"} {
+    judge_domain $clock $tree_values
+  } else {
+    set s [statistics $tree_values]
+    lappend region_lines [region_line $clock all - - $s]
+    dict set record latencies $clock $s
+    lappend scan_values {*}$tree_values
+  }
+}
+
+# scan_clk must reach its sinks only through the root muxes, or the trees
+# would not hold the whole domain.
+if {$mode eq "shift"} {
+  set port [[ord::get_db_block] findBTerm scan_clk]
+  set outside {}
+  if {$port ne "NULL"} {
+    foreach iterm [dict get [tree_walk [$port getNet]] sinks] {
+      if {[[$iterm getInst] getName] ni [dict values $clock_roots]} {
+        lappend outside [plain_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  if {[llength $outside]} {
+    lappend failures "structure: scan_clk reaches [llength $outside] sinks outside the root muxes, first [lindex $outside 0]"
+  }
+  judge_domain scan_clk $scan_values
 }
 
 # CLOCK-PIN SLEW
@@ -566,9 +670,10 @@ lappend lines "latency is the late rising clock arrival at each pin; sinks are r
 lappend lines [format "limits: insertion %.0f ps, skew %.0f ps, gates at most %d buffers below the root, clock-tree pin slew %.0f ps (fails at %s)" \
   $insertion_limit $skew_limit $gate_level_limit $slew_limit $slew_corner]
 lappend lines ""
-if {$mode eq "func"} {
-  lappend lines {*}$region_lines "" {*}$domain_lines ""
+if {$mode eq "shift"} {
+  lappend lines "scan_clk domain: every sink of the three trees, with scan_en left free so that rising edges pass the clock gates"
 }
+lappend lines {*}$region_lines "" {*}$domain_lines ""
 lappend lines "clock-pin slew: largest rising or falling transition at every pin of the trees"
 lappend lines {*}$slew_lines ""
 lappend lines [format "%8s  %-9s %-74s %-52s %s" slew_ps kind pin driver net]
