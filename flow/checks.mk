@@ -2,7 +2,7 @@
 # Targets that the installed sign-off does not measure. Included by the
 # Makefile, whose case checks these reuse.
 
-.PHONY: idle-ratio idle-ratio-bad final-checks final-checks-bad
+.PHONY: idle-ratio idle-ratio-bad final-checks final-checks-bad spare-report spare-report-bad
 
 # IDLE POWER RATIO
 # The final netlist and database are measured once they exist, with the final
@@ -46,3 +46,19 @@ final-checks:
 final-checks-bad: export FINAL_ODB := $(FINAL_ODB)
 final-checks-bad:
 	$(call reject_cases,final,FINAL_CASE,scripts/final_checks.tcl)
+
+# SPARE CELLS
+# Spare counts, places and clock leaves of the latest stage database, or of
+# SPARE_ODB. It fails on a missing or floating spare, lost dont_touch, a spare
+# flop on a chain or off its region's tree, or a cell too far from a cluster.
+SPARE_ODB ?= $(lastword $(wildcard $(BUILD)/4_place.odb $(BUILD)/5_cts.odb $(BUILD)/6_final.odb))
+
+spare-report: export SPARE_ODB := $(SPARE_ODB)
+spare-report:
+	$(call run_stage,spare_report,$(OPENROAD) scripts/spare_report.tcl)
+
+# Each tests/cases/spare_RULE.tcl breaks one rule in memory, and the report
+# must fail for that rule.
+spare-report-bad: export SPARE_ODB := $(SPARE_ODB)
+spare-report-bad:
+	$(call reject_cases,spare,SPARE_CASE,scripts/spare_report.tcl)
