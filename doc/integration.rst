@@ -206,6 +206,69 @@ another chain, and a later layout can change them. Only shift has a sign-off
 mode and a delivered SDC. Capture (``scan_en`` at 0 with ``test_mode`` at 1)
 is timed only in the flow, where both are left free.
 
+Spare cells
+-----------
+
+From release 1.1 the base layers carry spare cells, so that a late logic
+fix can be made by a change of the metal and via masks alone. The spares
+are inserted by the placement stage after scan stitching, so none of them
+is on a scan chain. Every spare input is tied low, every output is open,
+and the gates, their tie cells and tie nets are dont_touch, so that repair
+and the later stages leave them alone.
+
+Spare gates stand in clusters. Each cluster holds one cell of each kind
+below and a TIELOx1_ASAP7_75t_L that holds all their inputs:
+
+=========  =====================  ==========================================
+kind       cell                   typical use
+=========  =====================  ==========================================
+inv        INVx2_ASAP7_75t_L      inversion, polarity fix
+buf        BUFx4_ASAP7_75t_L      drive for a new or longer net
+hold       BUFx2_ASAP7_75t_R      hold fix, the buffer that hold repair uses
+nand2      NAND2x1_ASAP7_75t_L    gating, decode
+nor2       NOR2x1_ASAP7_75t_L     gating, decode
+aoi21      AOI21x1_ASAP7_75t_L    and-or with inversion
+oai21      OAI21x1_ASAP7_75t_L    or-and with inversion
+xor2       XOR2x2_ASAP7_75t_L     compare, parity
+=========  =====================  ==========================================
+
+Clusters are placed on a checkerboard of 18 um steps over the core, moved
+clear of the macros, their halos and the clock fence, and more are added
+where a cell is still beyond the step. The limit is that every standard
+cell lies within 20 um of a cluster, measured as |dx| + |dy| from the
+centre of the cell to the mean centre of the cluster's cells. The placed
+database of the current flow on the release 1.0 floorplan has 55 clusters
+(440 spare gates and 55 tie cells), and its farthest cell lies 18.0 um from
+a cluster.
+
+Each gated region has two spare scan flops (SDFHx1_ASAP7_75t_L) on its own
+clock, placed among the region's registers. These are the clk_core regions
+channel0 to channel4, readout and output and the clk_fe regions fe_channel0
+to fe_channel4, 24 flops in all. D, SI and SE are tied low through a tie
+cell of their own, and QN is open. The clock tree stage gives them leaves
+of their region's tree like any other register, so the flops themselves are
+not dont_touch. Only their tie cells and nets are.
+
+The spares add 543 cells and 56.3 um2, 0.3% of the core. Placed
+utilization is 54.3% with them and 53.9% without.
+
+A metal-only change uses spares as follows:
+
+- pick the nearest spare of the needed kind, take dont_touch off it and its
+  tie net, and move its inputs from the tie net onto the new logic, leaving
+  unused inputs tied
+- connect its output, reroute the changed nets incrementally and write a
+  new database, with every cell and place of the base layers unchanged
+- for a new register, take a spare flop of the register's region, which is
+  already on the right clock leaf, and keep SE tied low
+
+The flops stay off the scan chains unless a change stitches them in. A
+spare whose inputs leave the tie net counts as used, and ``make
+spare-report`` lists the spares of a build by kind, region and clock leaf,
+the cluster places and the farthest cell. It fails when a spare is missing
+or floating, has lost dont_touch, a spare flop is on a chain or off its
+region's tree, or a cell lies beyond the limit.
+
 Power
 -----
 

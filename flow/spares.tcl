@@ -4,7 +4,6 @@
 source flow/backend.tcl
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 proc spare_master {name} {

@@ -30,15 +30,22 @@ proc fail {rule detail} {
 }
 
 # CELLS AND AREA
-# Fill and decap cells count for nothing, taps count for area only.
+# Fill and decap cells count for nothing, taps count for area only. Spare
+# cells count in full, and are also summed apart.
 set cells 0
 set slvt_cells 0
 set used 0.0
+set spare_cells 0
+set spare_used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[regexp {^(FILLER|DECAP)} $name]} continue
   set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    incr spare_cells
+    set spare_used [expr {$spare_used + [$master getWidth] * double([$master getHeight])}]
+  }
   if {[$master isBlock] || [string match TAPCELL* $name]} continue
   incr cells
   if {[string match *_ASAP7_75t_SL $name]} {
@@ -51,6 +58,7 @@ if {$cells == 0} {
 }
 set core [$block getCoreArea]
 set utilization [expr {100 * $used / ([$core dx] * double([$core dy]))}]
+set spare_utilization [expr {100 * $spare_used / ([$core dx] * double([$core dy]))}]
 set slvt_pct [expr {100.0 * $slvt_cells / $cells}]
 
 # SLVT SHARE
@@ -70,6 +78,8 @@ lappend lines "database $odb"
 lappend lines [format "cells %d" $cells]
 lappend lines [format "slvt_cells %d %.1f%% limit %d%%" $slvt_cells $slvt_pct $slvt_max_pct]
 lappend lines [format "utilization_pct %.1f limit %.0f" $utilization $utilization_limit_pct]
+lappend lines [format "spare_cells %d %.1f um2" $spare_cells [expr {$spare_used / ($dbu * $dbu)}]]
+lappend lines [format "utilization_without_spares_pct %.1f" [expr {$utilization - $spare_utilization}]]
 lappend lines [format "failures %d" $failures]
 puts [join $lines \n]
 if {![info exists ::env(FINAL_CASE)]} {

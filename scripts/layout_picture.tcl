@@ -132,6 +132,28 @@ foreach fence [$block getRegions] {
   }
 }
 
+# SPARE CLUSTERS
+# A white cross at the mean place of each cluster's cells, and a circle on
+# each spare flop
+set spare_places {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {[regexp "^${spare_prefix}_cluster(\\d+)_" $name -> cluster]} {
+    dict lappend spare_places $cluster [list $x $y]
+  } elseif {[regexp "^${spare_prefix}_.*_flop\\d+$" $name]} {
+    add_label -position [list $x $y] -anchor center -color white -size 9 o
+  }
+}
+dict for {cluster points} $spare_places {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  add_label -position [list $x $y] -anchor center -color white -size 12 +
+}
+puts "spare clusters marked [dict size $spare_places]"
+
 # LEGEND
 set characters 0
 dict for {label colour} $colours { incr characters [expr {[string length $label] + 3}] }
@@ -141,6 +163,8 @@ dict for {label colour} $colours {
   add_label -position [list [expr {$x + $span / 2}] [expr {$top + 1.0}]] -anchor "bottom center" -color [lindex $colour 1] -size 10 $label
   set x [expr {$x + $span}]
 }
+add_label -position [list $left [expr {$bottom - 1.0}]] -anchor "top left" -color white -size 10 \
+  "+ spare cluster   o spare flop"
 
 # An offscreen viewer has no size of its own, so the area must be given.
 set picture [file normalize $build_dir/layout.png]
