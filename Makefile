@@ -4,6 +4,11 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
 export BUILD_DIR := $(BUILD)
+
+# Placement, the clock tree and routing repeat exactly only at a fixed thread
+# count, so every stage runs on eight, the count of the release builds.
+export FLOW_THREADS := 8
+
 export FLOW_HOME ?= /opt/orfs/flow
 
 # RTL comes from design.json unless given on the command line
@@ -32,7 +37,7 @@ place: $(BUILD)/4_place.odb
 # so a stage reruns on content and never on dates alone.
 STAMP = scripts/stamp.sh $@
 COMMON = flow/setup.tcl
-TOOLS = $(shell $(YOSYS) -V 2>/dev/null) openroad $(shell openroad -version 2>/dev/null)
+TOOLS = $(shell $(YOSYS) -V 2>/dev/null) openroad $(shell openroad -version 2>/dev/null) threads $(FLOW_THREADS)
 
 $(STAMPS)/1_synth.sha256: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files and RTL_FILES is empty"; exit 1; }
@@ -45,7 +50,7 @@ $(STAMPS)/3_pdn.sha256: $(BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) "DESIGN FLOORPLAN POWER" "$(TOOLS)" flow/pdn.tcl $(COMMON) constraints/func.sdc $(BUILD)/2_floorplan.odb
 
 $(STAMPS)/4_place.sha256: $(BUILD)/3_pdn.odb FORCE
-	@$(STAMP) "DESIGN FLOORPLAN PLACEMENT SCAN" "$(TOOLS)" flow/place.tcl flow/scan_stitch.tcl $(COMMON) constraints/func.sdc $(BUILD)/3_pdn.odb
+	@$(STAMP) "DESIGN FLOORPLAN PLACEMENT SCAN SPARE CELLS" "$(TOOLS)" flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/backend.tcl $(COMMON) constraints/func.sdc $(BUILD)/3_pdn.odb
 
 # STAGES
 # Each stage reads the previous checkpoint and writes its own, with a log and
@@ -78,10 +83,10 @@ $(BUILD)/4_place.odb: $(STAMPS)/4_place.sha256
 # CHECKS
 # The CI flow stops at placement. It fails on an unconstrained endpoint, an SDC
 # query that matches nothing, an illegal macro, an unconnected supply pin, or a
-# placed design that leaves the floorplan or scan plan, or a chain that does
-# not shift.
+# placed design that leaves the floorplan or scan plan, a chain that does not
+# shift, or a spare cell that is missing, floating or too far.
 flow-ci: $(BUILD)/4_place.odb
-	$(MAKE) --no-print-directory -j4 check-place check-place-bad check-floorplan check-floorplan-bad scan-sim scan-sim-bad
+	$(MAKE) --no-print-directory -j4 check-place check-place-bad check-floorplan check-floorplan-bad scan-sim scan-sim-bad spare-report spare-report-bad
 
 check-place: $(BUILD)/4_place.odb
 	$(call run_stage,check_place,$(OPENROAD) flow/check.tcl)
@@ -174,6 +179,7 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory trunk-report || status=1; \
 	$(MAKE) --no-print-directory idle-ratio || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory spare-report || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/6_final.v CHAINS=$(BUILD)/5_scan_chains.txt || status=1; \
 	{ $(MAKE) --no-print-directory views && $(MAKE) --no-print-directory views-check; } || status=1; \
 	exit $$status

@@ -290,7 +290,7 @@ if {$region eq "NULL"} {
 # Every flop but the reset synchronizers is a scan flop on exactly one chain,
 # with SE on scan_en. Each chain runs from scan_in[n] to scan_out[n] inside the
 # planned domain, the chains of a domain are balanced, and none ends on a
-# synchronizer's first stage.
+# synchronizer's first stage. Spare flops stand outside the chains.
 if {$scan_chain_clocks ne $plan_scan_chains} {
   fail scan_chains "scan_chain_clocks is {$scan_chain_clocks}, the plan has {$plan_scan_chains}"
 }
@@ -298,6 +298,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[string match ${spare_prefix}_* [$inst getName]]} continue
   if {[is_scan_flop $inst]} {
     dict set scan_flops $inst 0
     set net [[$inst findITerm SE] getNet]

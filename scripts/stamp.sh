@@ -6,16 +6,16 @@ extra=$3
 shift 3
 
 # Hashes of the input files, of the stage's sections of the settings and of the
-# tool versions and options. The stamp is rewritten only when one of them changes.
+# tool versions and options. A section counts when its whole name, one word or
+# more (CLOCK TREE), stands in the list. The stamp is rewritten only when one
+# of them changes.
 
 mkdir -p "$(dirname "$stamp")"
 {
   sha256sum "$@"
-  for section in $sections; do
-    awk -v name="$section" '
-      /^# [A-Z][A-Z ]*$/ { inside = ($0 == "# " name) }
-      inside' flow/settings.tcl | sha256sum | sed "s|-\$|settings:$section|"
-  done
+  awk -v list=" $sections " '
+    /^# [A-Z][A-Z ]*$/ { inside = index(list, " " substr($0, 3) " ") > 0 }
+    inside' flow/settings.tcl | sha256sum | sed "s|-\$|settings:$sections|"
   printf '%s\n' "$extra" | sha256sum | sed 's|-$|options|'
 } > "$stamp.new"
 
