@@ -6,8 +6,8 @@ LOGS := $(BUILD)/logs
 export BUILD_DIR := $(BUILD)
 
 # Placement, the clock tree and routing repeat exactly only at a fixed thread
-# count, so every stage runs on eight, the count of the release builds.
-export FLOW_THREADS := 8
+# count, so every stage runs on twelve, the count of the release 1.1 build.
+export FLOW_THREADS := 12
 
 export FLOW_HOME ?= /opt/orfs/flow
 

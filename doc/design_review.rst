@@ -3,7 +3,7 @@ Quadrille-HIST design review
 
 Each row is a fault shown by working a concrete case through the design:
 DR rows from the review of the plan before design work, SR rows from the
-second review of the revised design. The fix is in Quadrille-HIST design plan
+second review of the revised design, RR rows from the review of release 1.0. The fix is in Quadrille-HIST design plan
 unless the row gives a reason for none. A run named ``test=NAME`` is a run of
 the top-level testbench, and the other runs are flow or sign-off reports.
 
@@ -86,5 +86,12 @@ SR-5    ``rst_ahb_n`` arriving while an ARM copies the  medium    The configurat
         configuration can give the frame a mix of old             core side, where the ARM and the reset of the
         and reset values, since the reset and the copy            configuration are in one clock domain. The
         run in different domains.                                 copy is all old values or the ARM is refused.
+RR-1    In shift mode ``scan_clk`` reaches every sink   high      A planned delay on the ``scan_clk`` leg of      trunk report of
+        through the three root muxes, so it is one                each root mux, built in the clock tree stage    release 1.1's clean
+        domain. The trunk report measured the                     after the ``scan_clk`` port buffer and aligned  rebuild (shift
+        functional domains only, and in release 1.0               again on global routes, brings each tree's      sessions)
+        the hclk sinks arrive 100 to 140 ps before                arrivals to the latest tree's. The trunk
+        the others, so sign-off's clock skew reads                report measures the ``scan_clk`` domain at SS,
+        174.6 ps against the 80 ps of a domain.                   TT and FF.
 ======  ==============================================  ========  ==============================================  ======================
 

@@ -1,9 +1,3 @@
-# THREADS
-# The back end runs on six threads unless FLOW_THREADS gives a count.
-if {![info exists ::env(FLOW_THREADS)]} {
-  set threads 6
-}
-
 # CLOCK TREE QUERIES
 
 set clock_roots {
@@ -131,6 +125,258 @@ proc statistics {values} {
   }
   return [dict create count [llength $values] min [tcl::mathfunc::min {*}$values] \
     mean [expr {$sum / [llength $values]}] max [tcl::mathfunc::max {*}$values]]
+}
+
+# Rising arrival of one clock at a pin, in ps, for each scene. The pin's
+# arrival property is not used on its own: with test_mode free it also
+# carries the unclocked path through the root mux, about 60 ps later.
+proc scene_arrivals {iterm clock} {
+  set result {}
+  set pin [sta_pin $iterm]
+  get_property $pin arrival_max_rise
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [$path tag]
+    if {[lindex $tag 3] ne $clock} continue
+    set scene [lindex $tag 1]
+    set value [expr {[$path arrival] * 1e12}]
+    if {![dict exists $result $scene] || $value > [dict get $result $scene]} {
+      dict set result $scene $value
+    }
+  }
+  $paths finish
+  return $result
+}
+
+# Leaf nets of a clock and their sinks, region by region
+proc clock_leaves {clock} {
+  set root_net [output_net [root_inst $clock]]
+  set walk [tree_walk $root_net]
+  set parts [list ungated $root_net]
+  foreach gate [dict get $walk gates] {
+    lappend parts [gate_region $gate] [output_net $gate]
+  }
+  set leaves {}
+  foreach {region net} $parts {
+    foreach leaf [dict get [tree_walk $net [expr {$region ne "ungated"}]] leaf_nets] {
+      set sinks {}
+      foreach iterm [$leaf getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ![is_clock_buffer $inst] && ![is_clock_gate $inst]} {
+          lappend sinks $iterm
+        }
+      }
+      if {[llength $sinks]} {
+        lappend leaves [dict create region $region net $leaf sinks $sinks]
+      }
+    }
+  }
+  return $leaves
+}
+
+# Earliest and latest sink of each leaf in each scene
+proc leaf_spans {leaves clock} {
+  set spans {}
+  foreach leaf $leaves {
+    set span {}
+    foreach iterm [dict get $leaf sinks] {
+      dict for {scene value} [scene_arrivals $iterm $clock] {
+        if {![dict exists $span $scene]} {
+          dict set span $scene [list $value $value]
+        } else {
+          lassign [dict get $span $scene] low high
+          dict set span $scene [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
+        }
+      }
+    }
+    lappend spans $span
+  }
+  return $spans
+}
+
+proc domain_span {spans} {
+  set result {}
+  foreach span $spans {
+    dict for {scene pair} $span {
+      lassign $pair low high
+      if {[dict exists $result $scene]} {
+        lassign [dict get $result $scene] domain_low domain_high
+        set low [expr {min($low, $domain_low)}]
+        set high [expr {max($high, $domain_high)}]
+      }
+      dict set result $scene [list $low $high]
+    }
+  }
+  return $result
+}
+
+proc span_line {label spans} {
+  set line $label
+  dict for {scene pair} [domain_span $spans] {
+    lassign $pair low high
+    append line [format "  %s %.1f..%.1f skew %.1f" $scene $low $high [expr {$high - $low}]]
+  }
+  return $line
+}
+
+# SCAN CLOCK LEGS
+# In shift mode scan_clk reaches every sink through the three root muxes, so
+# the trees form one domain there. Each mux input on the scan_clk leg takes a
+# chain of delay buffers after the port buffer, so that its tree's latest
+# scan_clk arrival at the slow corner meets that of the latest tree without a
+# chain. The trees then lie inside the widest one's span, and the insertion
+# stays that of the latest tree. The functional legs keep their timing.
+
+# Root mux input pin on the scan_clk leg, by clock
+proc scan_leg_pins {} {
+  set roots {}
+  foreach {clock name} $::clock_roots {
+    dict set roots $name $clock
+  }
+  set result {}
+  set port_net [[[ord::get_db_block] findBTerm scan_clk] getNet]
+  foreach iterm [dict get [tree_walk $port_net] sinks] {
+    set name [plain_name [[$iterm getInst] getName]]
+    if {[dict exists $roots $name]} {
+      dict set result [dict get $roots $name] $iterm
+    }
+  }
+  if {[dict size $result] != [llength $::clock_roots] / 2} {
+    error "scan_clk reaches [dict size $result] root muxes"
+  }
+  return $result
+}
+
+# Delay buffers of a leg, from the mux back to the port buffer
+proc scan_leg_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match *_scan_delay* [[$driver getInst] getName]]} {
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Earliest and latest scan_clk arrival over the sinks of each tree, by scene
+proc scan_spans {} {
+  sta::delays_invalid
+  set result {}
+  foreach {clock name} $::clock_roots {
+    set sinks [dict get [tree_walk [output_net [root_inst $clock]] 1] sinks]
+    dict set result $clock [domain_span [leaf_spans [list [dict create sinks $sinks]] scan_clk]]
+  }
+  return $result
+}
+
+proc scan_latest {spans clock} {
+  return [lindex [dict get $spans $clock SS] 1]
+}
+
+# One alignment pass: each leg gets or loses as many buffers of the given
+# delay as its latest sink lies from the target, rounded up from a fraction
+# of bias. Buffers go through remove_buffers, one named instance at a time:
+# taken out by odb, they leave the parasitics estimate inconsistent on global
+# routes (EST-0104 in the timing repair that follows). Returns the change by
+# clock.
+proc align_scan_legs {cell step bias} {
+  set pins [scan_leg_pins]
+  set spans [scan_spans]
+  set target ""
+  dict for {clock iterm} $pins {
+    set latest [scan_latest $spans $clock]
+    if {![llength [scan_leg_chain $iterm]] && ($target eq "" || $latest > $target)} {
+      set target $latest
+    }
+  }
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[lmap clock [dict keys $pins] {scan_latest $spans $clock}]]
+  }
+  set changes {}
+  dict for {clock iterm} $pins {
+    set count [expr {int(floor(($target - [scan_latest $spans $clock]) / $step + $bias))}]
+    set mux [$iterm getInst]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] -buffer_name ${clock}_scan_delay -location [location $mux]
+      [[[$iterm getNet] getFirstOutput] getInst] setDoNotTouch 1
+    }
+    foreach buffer [lrange [scan_leg_chain $iterm] 0 [expr {-$count - 1}]] {
+      # an empty argument would strip every buffer of the design
+      set cells [get_cells [$buffer getName]]
+      if {[llength $cells] != 1} {
+        error "scan leg buffer [$buffer getName] not found"
+      }
+      $buffer setDoNotTouch 0
+      remove_buffers $cells
+    }
+    if {$count} {
+      dict set changes $clock $count
+    }
+  }
+  return $changes
+}
+
+# Delay of one buffer of the longest leg at the slow corner, or the guess
+proc scan_leg_step {guess} {
+  set best_length 0
+  set step $guess
+  dict for {clock iterm} [scan_leg_pins] {
+    set chain [scan_leg_chain $iterm]
+    if {[llength $chain] <= $best_length} continue
+    set top [[lindex $chain end] findITerm A]
+    set delay [expr {[dict get [scene_arrivals $iterm scan_clk] SS] - [dict get [scene_arrivals $top scan_clk] SS]}]
+    set best_length [llength $chain]
+    set step [expr {$delay / $best_length}]
+  }
+  return $step
+}
+
+proc scan_leg_lines {} {
+  set spans [scan_spans]
+  set lines [list [format "%-10s %6s %18s %18s" tree delays SS_ps FF_ps]]
+  dict for {clock iterm} [scan_leg_pins] {
+    set line [format "%-10s %6d" $clock [llength [scan_leg_chain $iterm]]]
+    foreach scene {SS FF} {
+      lassign [dict get $spans $clock $scene] low high
+      append line [format " %18s" [format "%.1f..%.1f" $low $high]]
+    }
+    lappend lines $line
+  }
+  lappend lines [span_line "scan_clk" [dict values $spans]]
+  return $lines
+}
+
+# Aligns the legs in up to three passes, the step measured after the first.
+# On global routes the bias is smaller, so that a leg passes the target by at
+# most that fraction of a step and the insertion stays near the latest tree.
+proc balance_scan_legs {cell guess {incremental 0}} {
+  set bias [expr {$incremental ? 0.4 : 0.5}]
+  set lines {}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set step [scan_leg_step $guess]
+    if {$incremental} {
+      global_route -start_incremental
+    }
+    set changes [align_scan_legs $cell $step $bias]
+    lappend lines [format "scan leg pass %d, step %.1f ps: %s" $pass $step [expr {[dict size $changes] ? $changes : "aligned"}]]
+    puts [lindex $lines end]
+    if {![dict size $changes]} {
+      if {$incremental} {
+        global_route -end_incremental
+      }
+      break
+    }
+    detailed_placement
+    if {$incremental} {
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+    } else {
+      estimate_parasitics -placement
+    }
+  }
+  return [concat $lines [scan_leg_lines]]
 }
 
 # Width plus height of the box around the cells of some pins, in um

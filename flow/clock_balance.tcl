@@ -2,100 +2,6 @@ set balanced_clock clk_core
 set split_buffer BUFx12f_ASAP7_75t_SL
 set trim_buffer BUFx4_ASAP7_75t_SL
 
-# Rising arrival of one clock at a pin, in ps, for each scene. The pin's
-# arrival property is not used on its own: with test_mode free it also
-# carries the unclocked path through the root mux, about 60 ps later.
-proc scene_arrivals {iterm clock} {
-  set result {}
-  set pin [sta_pin $iterm]
-  get_property $pin arrival_max_rise
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    set tag [$path tag]
-    if {[lindex $tag 3] ne $clock} continue
-    set scene [lindex $tag 1]
-    set value [expr {[$path arrival] * 1e12}]
-    if {![dict exists $result $scene] || $value > [dict get $result $scene]} {
-      dict set result $scene $value
-    }
-  }
-  $paths finish
-  return $result
-}
-
-# Leaf nets of a clock and their sinks, region by region
-proc clock_leaves {clock} {
-  set root_net [output_net [root_inst $clock]]
-  set walk [tree_walk $root_net]
-  set parts [list ungated $root_net]
-  foreach gate [dict get $walk gates] {
-    lappend parts [gate_region $gate] [output_net $gate]
-  }
-  set leaves {}
-  foreach {region net} $parts {
-    foreach leaf [dict get [tree_walk $net [expr {$region ne "ungated"}]] leaf_nets] {
-      set sinks {}
-      foreach iterm [$leaf getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && ![is_clock_buffer $inst] && ![is_clock_gate $inst]} {
-          lappend sinks $iterm
-        }
-      }
-      if {[llength $sinks]} {
-        lappend leaves [dict create region $region net $leaf sinks $sinks]
-      }
-    }
-  }
-  return $leaves
-}
-
-# Earliest and latest sink of each leaf in each scene
-proc leaf_spans {leaves clock} {
-  set spans {}
-  foreach leaf $leaves {
-    set span {}
-    foreach iterm [dict get $leaf sinks] {
-      dict for {scene value} [scene_arrivals $iterm $clock] {
-        if {![dict exists $span $scene]} {
-          dict set span $scene [list $value $value]
-        } else {
-          lassign [dict get $span $scene] low high
-          dict set span $scene [list [expr {min($low, $value)}] [expr {max($high, $value)}]]
-        }
-      }
-    }
-    lappend spans $span
-  }
-  return $spans
-}
-
-proc domain_span {spans} {
-  set result {}
-  foreach span $spans {
-    dict for {scene pair} $span {
-      lassign $pair low high
-      if {[dict exists $result $scene]} {
-        lassign [dict get $result $scene] domain_low domain_high
-        set low [expr {min($low, $domain_low)}]
-        set high [expr {max($high, $domain_high)}]
-      }
-      dict set result $scene [list $low $high]
-    }
-  }
-  return $result
-}
-
-proc span_line {label spans} {
-  set line $label
-  dict for {scene pair} [domain_span $spans] {
-    lassign $pair low high
-    append line [format "  %s %.1f..%.1f skew %.1f" $scene $low $high [expr {$high - $low}]]
-  }
-  return $line
-}
-
 proc assign_clock_rule {nets} {
   foreach net $nets {
     assign_ndr -ndr clock_double_spacing -net [$net getName]
@@ -232,5 +138,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set leaves [clock_leaves $balanced_clock]
   lappend balance_lines [span_line "$balanced_clock after trim pass $pass" [leaf_spans $leaves $balanced_clock]]
 }
+# SCAN CLOCK LEGS ON GLOBAL ROUTES
+# The trees changed since the legs were set, so the legs are aligned again.
+lappend balance_lines {*}[balance_scan_legs BUFx2_ASAP7_75t_SL 15.0 1]
 write_report 6_clock_balance.rpt [join $balance_lines \n]
 puts [join $balance_lines \n]

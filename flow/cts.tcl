@@ -57,8 +57,10 @@ puts "sram clock pins disconnected: [llength $sram_pins]"
 
 # SCAN CLOCK PORT BUFFER
 # scan_clk reaches the three root muxes, and buffer_ports leaves clock ports
-# alone, so its buffer is placed here at the pin, ahead of the tree.
-set port_buffer BUFx4_ASAP7_75t_$flavour
+# alone, so its buffer is placed here at the pin, ahead of the tree. Its delay
+# adds to the insertion of every shift-mode sink, so it is a BUFx6f, about
+# 9 ps faster than a BUFx4 at SS on this load.
+set port_buffer BUFx6f_ASAP7_75t_$flavour
 set scan_clock_port [$block findBTerm scan_clk]
 set box [$scan_clock_port getBBox]
 set core [$block getCoreArea]
@@ -123,6 +125,52 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -apply_ndr none -repair_clock_nets
 detailed_placement
 
+# FAR SINKS
+# Where a region's plain flops lie far apart (the clk_fe channels' dropped
+# counters sit far north of their FIFO pointers), the tree builder leaves
+# some sinks on a leaf up to 130 um across, and those sinks set the clock's
+# insertion. A sink more than far_sink um from its leaf buffer moves to the
+# nearest leaf buffer of its own branch, when that one is at most half as far.
+set far_sink 25.0
+set moved_sinks 0
+dict for {name branch} $branches {
+  set leaves {}
+  foreach leaf [dict get [tree_walk [output_net [dict get $branch head]]] leaf_nets] {
+    set driver [$leaf getFirstOutput]
+    if {$driver ne "NULL" && [is_clock_buffer [$driver getInst]]} {
+      lappend leaves [list $leaf {*}[location [$driver getInst]]]
+    }
+  }
+  foreach entry $leaves {
+    lassign $entry leaf x y
+    set loads [llength [$leaf getITerms]]
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [is_clock_buffer $inst] || [is_clock_gate $inst] || $loads <= 2} continue
+      lassign [location $inst] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance <= $far_sink} continue
+      set best $leaf
+      set best_distance $distance
+      foreach other $leaves {
+        lassign $other other_leaf other_x other_y
+        set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other_leaf
+          set best_distance $other_distance
+        }
+      }
+      if {$best_distance <= $distance / 2} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved_sinks
+        incr loads -1
+      }
+    }
+  }
+}
+puts "far sinks moved: $moved_sinks"
+
 # SRAM CLOCK PINS ON THE TREE
 # An SRAM clock pin loads 25 fF, about fifty register clock pins, so the pins
 # of each macro in each region get a buffer of their own. It hangs on the net
@@ -183,7 +231,8 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set repair [repair_clock_slew $clock_slew_target BUFx8_ASAP7_75t_$flavour]
-set slew_lines [dict get $repair actions]
+set slew_lines [list "far sinks moved to a nearer leaf: $moved_sinks"]
+lappend slew_lines {*}[dict get $repair actions]
 detailed_placement
 estimate_parasitics -placement
 lappend slew_lines "clock nets over $clock_slew_target ps: [llength [slow_clock_nets $clock_slew_target]]"
@@ -195,7 +244,9 @@ puts [join $slew_lines \n]
 # branch gets a chain of small buffers right after its head, so the chain sits
 # below the gate and the gate stays near the root. Latencies are the late
 # rising arrivals at the slow corner. The target is fixed before the first
-# chain, so an overshoot never raises it.
+# chain, so an overshoot never raises it. A chain never takes a branch's
+# latest sink past the clock's latest one: a spread branch whose late leaves
+# set the insertion keeps its mean short of the target.
 proc branch_sinks {branch} {
   set head [dict get $branch head]
   return [dict get [tree_walk [output_net $head]] sinks]
@@ -211,11 +262,16 @@ proc branch_statistics {branches} {
 
 set stats [branch_statistics $branches]
 set target {}
+set latest {}
 dict for {name branch} $branches {
   set clock [dict get $branch clock]
   set mean [dict get $stats $name mean]
   if {![dict exists $target $clock] || $mean > [dict get $target $clock]} {
     dict set target $clock $mean
+  }
+  set max [dict get $stats $name max]
+  if {![dict exists $latest $clock] || $max > [dict get $latest $clock]} {
+    dict set latest $clock $max
   }
 }
 set delay_step {}
@@ -228,8 +284,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set added {}
   set before $stats
   dict for {name branch} $branches {
-    set shortfall [expr {[dict get $target [dict get $branch clock]] - [dict get $stats $name mean]}]
-    set count [expr {int(round($shortfall / [dict get $delay_step $name]))}]
+    set clock [dict get $branch clock]
+    set shortfall [expr {[dict get $target $clock] - [dict get $stats $name mean]}]
+    set room [expr {[dict get $latest $clock] - [dict get $stats $name max]}]
+    set count [expr {int(min(round($shortfall / [dict get $delay_step $name]), floor($room / [dict get $delay_step $name])))}]
     if {$count < 1} continue
     set head [dict get $branch head]
     for {set i 0} {$i < $count} {incr i} {
@@ -296,6 +354,10 @@ dict for {clock value} $target {
 }
 set branch_table [join $lines \n]
 puts $branch_table
+
+# SCAN CLOCK LEGS
+set scan_leg_lines [balance_scan_legs $delay_buffer 15.0]
+puts [join $scan_leg_lines \n]
 
 # SCAN ORDER BY CLOCK LEAF
 # Placement stitched each chain in bands across many leaves, and every step
@@ -439,6 +501,8 @@ lappend lines [format "cells %d" [cell_count]]
 lappend lines [format "clock_buffers %d" $clock_cells]
 lappend lines ""
 lappend lines $branch_table
+lappend lines ""
+lappend lines {*}$scan_leg_lines
 lappend lines ""
 lappend lines {*}$slew_lines
 lappend lines ""
