@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source scripts/check_common.tcl
 
 # PLAN
 # The floorplan as planned. The flow's settings and the placed design are both
@@ -18,19 +19,7 @@ set plan_scan_chains {clk_core clk_core clk_core clk_core clk_core clk_fe clk_fe
 # A synchronizer pair stays whole, so a cut between chains can be off by one flop.
 set plan_scan_balance 2
 
-set odb $build_dir/4_place.odb
-if {[info exists ::env(FLOORPLAN_ODB)]} {
-  set odb $::env(FLOORPLAN_ODB)
-}
-read_db $odb
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-# A test case edits the design or the settings in memory before the checks.
-if {[info exists ::env(FLOORPLAN_CASE)]} {
-  puts "case $::env(FLOORPLAN_CASE)"
-  source $::env(FLOORPLAN_CASE)
-}
+set odb [read_checked_db $build_dir/4_place.odb FLOORPLAN_ODB FLOORPLAN_CASE]
 
 set failures 0
 proc fail {rule detail} {

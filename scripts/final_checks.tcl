@@ -1,27 +1,12 @@
 source flow/setup.tcl
+source scripts/check_common.tcl
 
 # LIMITS
 # The floorplan check allows the same 3 points around the planned utilization.
 set utilization_tolerance_pct 3
 set utilization_limit_pct [expr {100 * $target_utilization + $utilization_tolerance_pct}]
 
-set odb $build_dir/6_final.odb
-if {[info exists ::env(FINAL_ODB)]} {
-  set odb $::env(FINAL_ODB)
-}
-if {![file exists $odb]} {
-  puts "FAIL input: no database $odb"
-  exit 1
-}
-read_db $odb
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-# A test case edits the design in memory before the checks.
-if {[info exists ::env(FINAL_CASE)]} {
-  puts "case $::env(FINAL_CASE)"
-  source $::env(FINAL_CASE)
-}
+set odb [read_checked_db $build_dir/6_final.odb FINAL_ODB FINAL_CASE]
 
 set failures 0
 proc fail {rule detail} {

@@ -1,23 +1,8 @@
 source flow/setup.tcl
+source scripts/check_common.tcl
 source flow/backend.tcl
 
-set odb $build_dir/4_place.odb
-if {[info exists ::env(SPARE_ODB)] && $::env(SPARE_ODB) ne ""} {
-  set odb $::env(SPARE_ODB)
-}
-if {![file exists $odb]} {
-  puts "FAIL input: no database $odb"
-  exit 1
-}
-read_db $odb
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-# A test case edits the design in memory before the checks.
-if {[info exists ::env(SPARE_CASE)]} {
-  puts "case $::env(SPARE_CASE)"
-  source $::env(SPARE_CASE)
-}
+set odb [read_checked_db $build_dir/4_place.odb SPARE_ODB SPARE_CASE]
 
 # The first five failures of each rule are printed, and all are counted.
 set failures 0
