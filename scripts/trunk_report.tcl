@@ -29,6 +29,44 @@ proc read_record {file} {
   return $record
 }
 
+# A table of one mode's section with a row for each name and a cell for each
+# corner. The cell command turns an entry into its label and cell.
+proc corner_table {records mode section heading suffix width cell_command} {
+  set header [format "%-22s %6s" {*}$heading]
+  foreach corner $::corners {
+    append header [format " %${width}s" ${corner}_$suffix]
+  }
+  set names {}
+  foreach corner $::corners {
+    if {[dict exists $records $corner $mode $section]} {
+      lappend names {*}[dict keys [dict get $records $corner $mode $section]]
+    }
+  }
+  set rows [list "" $header]
+  foreach name [lsort -dictionary -unique $names] {
+    set label -
+    set line ""
+    foreach corner $::corners {
+      set cell -
+      if {[dict exists $records $corner $mode $section $name]} {
+        lassign [$cell_command [dict get $records $corner $mode $section $name]] label cell
+      }
+      append line [format " %${width}s" $cell]
+    }
+    lappend rows [format "%-22s %6s" $name $label]$line
+  }
+  return $rows
+}
+
+proc latency_cell {entry} {
+  return [list [dict get $entry count] [format "%.1f/%.1f/%.1f" [dict get $entry min] [dict get $entry mean] [dict get $entry max]]]
+}
+
+proc gate_cell {entry} {
+  lassign $entry levels latency
+  return [list $levels [format %.1f $latency]]
+}
+
 # SUMMARY
 # With TRUNK_SUMMARY set, no design is read. The records that the sessions of
 # this stage left are merged into that file, and a session or a section that
@@ -113,58 +151,9 @@ if {[info exists ::env(TRUNK_SUMMARY)]} {
     lappend lines [format "%-10s %6s" $clock $sinks]$line
   }
 
-  # scan_clk latency by tree and region
-  set header [format "%-22s %6s" "scan_clk latency" sinks]
-  foreach corner $corners {
-    append header [format " %20s" ${corner}_min/mean/max]
-  }
-  lappend lines "" $header
-  set latency_names {}
-  foreach corner $corners {
-    if {[dict exists $records $corner shift latencies]} {
-      lappend latency_names {*}[dict keys [dict get $records $corner shift latencies]]
-    }
-  }
-  foreach name [lsort -dictionary -unique $latency_names] {
-    set sinks -
-    set line ""
-    foreach corner $corners {
-      set cell -
-      if {[dict exists $records $corner shift latencies $name]} {
-        set s [dict get $records $corner shift latencies $name]
-        set sinks [dict get $s count]
-        set cell [format "%.1f/%.1f/%.1f" [dict get $s min] [dict get $s mean] [dict get $s max]]
-      }
-      append line [format " %20s" $cell]
-    }
-    lappend lines [format "%-22s %6s" $name $sinks]$line
-  }
-
-  # Gates, functional mode
-  set header [format "%-22s %6s" gate levels]
-  foreach corner $corners {
-    append header [format " %8s" ${corner}_ps]
-  }
-  lappend lines "" $header
-  set gate_names {}
-  foreach corner $corners {
-    if {[dict exists $records $corner func gates]} {
-      lappend gate_names {*}[dict keys [dict get $records $corner func gates]]
-    }
-  }
-  foreach name [lsort -dictionary -unique $gate_names] {
-    set levels -
-    set line ""
-    foreach corner $corners {
-      set cell -
-      if {[dict exists $records $corner func gates $name]} {
-        lassign [dict get $records $corner func gates $name] levels latency
-        set cell [format %.1f $latency]
-      }
-      append line [format " %8s" $cell]
-    }
-    lappend lines [format "%-22s %6s" $name $levels]$line
-  }
+  # scan_clk latency by tree and region, gates in functional mode
+  lappend lines {*}[corner_table $records shift latencies {"scan_clk latency" sinks} min/mean/max 20 latency_cell]
+  lappend lines {*}[corner_table $records func gates {gate levels} ps 8 gate_cell]
 
   # Clock-tree pin slew, every mode
   set over_label over_[format %.0f $slew_limit]
