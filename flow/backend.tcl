@@ -224,10 +224,14 @@ proc span_line {label spans} {
 # SCAN CLOCK LEGS
 # In shift mode scan_clk reaches every sink through the three root muxes, so
 # the trees form one domain there. Each mux input on the scan_clk leg takes a
-# chain of delay buffers after the port buffer, so that its tree's latest
-# scan_clk arrival at the slow corner meets that of the latest tree without a
-# chain. The trees then lie inside the widest one's span, and the insertion
-# stays that of the latest tree. The functional legs keep their timing.
+# chain of delay buffers after the port buffer, which places its tree's
+# scan_clk arrivals at the slow corner inside a window that ends at the latest
+# sink of the latest tree without a chain and is as wide as the widest tree.
+# The widest tree ends with the window and a narrower one sits at its middle,
+# because a chain's delay is mostly in its cells and drops less than a tree's
+# from global routes to extraction (hclk would otherwise end up latest). The
+# insertion stays that of the latest tree, and the functional legs keep their
+# timing.
 
 # Root mux input pin on the scan_clk leg, by clock
 proc scan_leg_pins {} {
@@ -275,28 +279,38 @@ proc scan_latest {spans clock} {
   return [lindex [dict get $spans $clock SS] 1]
 }
 
+proc scan_width {spans clock} {
+  lassign [dict get $spans $clock SS] low high
+  return [expr {$high - $low}]
+}
+
 # One alignment pass: each leg gets or loses as many buffers of the given
-# delay as its latest sink lies from the target, rounded up from a fraction
-# of bias. Buffers go through remove_buffers, one named instance at a time:
+# delay as its latest sink lies from its place in the window, rounded up from
+# a fraction of bias. Buffers go through remove_buffers, one named instance at a time:
 # taken out by odb, they leave the parasitics estimate inconsistent on global
 # routes (EST-0104 in the timing repair that follows). Returns the change by
 # clock.
 proc align_scan_legs {cell step bias} {
   set pins [scan_leg_pins]
   set spans [scan_spans]
-  set target ""
-  dict for {clock iterm} $pins {
-    set latest [scan_latest $spans $clock]
-    if {![llength [scan_leg_chain $iterm]] && ($target eq "" || $latest > $target)} {
-      set target $latest
+  set anchor ""
+  foreach chained {0 1} {
+    dict for {clock iterm} $pins {
+      if {[llength [scan_leg_chain $iterm]] && !$chained} continue
+      if {$anchor eq "" || [scan_latest $spans $clock] > [scan_latest $spans $anchor]} {
+        set anchor $clock
+      }
     }
+    if {$anchor ne ""} break
   }
-  if {$target eq ""} {
-    set target [tcl::mathfunc::max {*}[lmap clock [dict keys $pins] {scan_latest $spans $clock}]]
-  }
+  set target [scan_latest $spans $anchor]
+  set window [tcl::mathfunc::max {*}[lmap clock [dict keys $pins] {scan_width $spans $clock}]]
   set changes {}
   dict for {clock iterm} $pins {
-    set count [expr {int(floor(($target - [scan_latest $spans $clock]) / $step + $bias))}]
+    if {$clock eq $anchor} continue
+    set end [expr {$target - ($window - [scan_width $spans $clock]) / 2}]
+    set count [expr {int(floor(($end - [scan_latest $spans $clock]) / $step + $bias))}]
+    set count [expr {max($count, -[llength [scan_leg_chain $iterm]])}]
     set mux [$iterm getInst]
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] -buffer_name ${clock}_scan_delay -location [location $mux]
