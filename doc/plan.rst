@@ -341,6 +341,31 @@ specification's 3.0 ns port budgets. The functional SDC defines ``clk_core``,
 ``clk_fe`` and ``hclk`` on their ports. The shift SDC defines ``scan_clk``
 only.
 
+In shift mode ``scan_clk`` reaches every sink through the three root muxes,
+so the three trees form one domain, and the domain budgets (80 ps of skew,
+350 ps of insertion) hold for it too (Quadrille-HIST design review, RR-1).
+The ``scan_clk`` pin drives one BUFx6f, which drives the three muxes. Each
+mux's ``scan_clk`` input gets a chain of BUFx2 after that buffer, so the
+functional legs are untouched. The chains place every tree's ``scan_clk``
+arrivals inside a window as wide as the widest tree that ends at the latest
+sink of a tree without a chain: the widest tree ends with the window, and a
+narrower one sits at its middle. The clock tree stage builds the chains, and
+the routing stage aligns them again on global routes after the clk_core
+balance. The trunk report measures the domain in shift mode at SS, TT and FF.
+
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a late logic change can be made
+on the metal and via masks alone. After scan stitching the placement stage
+adds clusters of an inverter, two buffers (one of them the hold buffer that
+hold repair uses), NAND2, NOR2, AOI21, OAI21 and XOR2 gates with a tie cell
+that holds every input low, so that every standard cell lies within 20 um
+(|dx| + |dy|) of a cluster. Each gated region of clk_core and clk_fe also
+gets two spare scan flops on its own clock, outside the chains, which the
+clock tree stage hangs on the region's leaves. Spare gates and tie cells are
+dont_touch. The spares are about 1% of the cells and 0.3% of the core.
+
 Memories
 --------
 
@@ -542,3 +567,12 @@ The bar is applied in three places:
   buffers of their own.
 * The trunk report reads the slew at every tree pin on the final layout at
   SS, TT and FF in both modes, and fails where a pin is over 60 ps at TT.
+
+Rebuild margins
+---------------
+
+A rebuild of the same commit repeats exactly only at the same thread count,
+and a change anywhere in the flow moves slack by a few ps. At sign-off we
+therefore aim at +10 ps of setup at SS and +5 ps of hold at FF, in both
+modes, over the zero that the specification requires. The routing stage
+repairs setup with a margin of 10 ps and hold with 15 ps on global routes.

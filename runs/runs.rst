@@ -29,4 +29,12 @@ cts-reorder        eadc3ed+   cts      +21.2    0        +7.2    --         --  
 cts-slew-c         eadc3ed+   grt      +8.9     0        +15.0   0          --      6,482   closure
 cts-slew-d         f14dfe4    grt      +8.6     0        +14.8   0          --      6,486   closure
 clean-1            f14dfe4    signoff  +23.6    0        +4.6    0          0       6,373   closure (release 1.0)
+trunk-1.0          166641e    trunk    --       --       --      --         --      --      release 1.1 (scan_clk before)
+spares-place       1362e1c    place    +36.0    0        --      --         --      6,116   release 1.1 (spares)
+legs-a             37733f0+   cts      +24.1    0        +7.7    --         --      --      release 1.1 (scan legs)
+legs-b             ea6ffdd+   grt      +10.3    0        +12.4   0          --      --      release 1.1 (scan legs)
+legs-c             ea6ffdd+   cts      +28.0    0        +7.7    --         --      --      release 1.1 (scan legs)
+legs-d             e6d3468    cts      +28.0    0        +7.5    --         --      --      release 1.1 (scan legs)
+rel-a              e6d3468    grt      --       --       --      0          --      --      release 1.1 (stopped)
+clean-2            8e2a99c    signoff  +11.3    0        +5.7    0          0       6,412   release 1.1
 =================  =========  =======  =======  =======  ======  =========  ======  ======  ============================
