@@ -286,23 +286,19 @@ proc scan_width {spans clock} {
 
 # One alignment pass: each leg gets or loses as many buffers of the given
 # delay as its latest sink lies from its place in the window, rounded up from
-# a fraction of bias. Buffers go through remove_buffers, one named instance at a time:
-# taken out by odb, they leave the parasitics estimate inconsistent on global
-# routes (EST-0104 in the timing repair that follows). Returns the change by
-# clock.
+# a fraction of bias. Buffers go out through remove_buffers, one named
+# instance at a time: taken out by odb, they leave the parasitics estimate
+# inconsistent on global routes (EST-0104 in the timing repair that follows).
+# Returns the change by clock.
 proc align_scan_legs {cell step bias} {
   set pins [scan_leg_pins]
   set spans [scan_spans]
-  set anchor ""
-  foreach chained {0 1} {
-    dict for {clock iterm} $pins {
-      if {[llength [scan_leg_chain $iterm]] && !$chained} continue
-      if {$anchor eq "" || [scan_latest $spans $clock] > [scan_latest $spans $anchor]} {
-        set anchor $clock
-      }
-    }
-    if {$anchor ne ""} break
+  # the anchor is the latest tree without a chain, or the latest of all
+  set free [dict keys [dict filter $pins script {clock iterm} {expr {![llength [scan_leg_chain $iterm]]}}]]
+  if {![llength $free]} {
+    set free [dict keys $pins]
   }
+  set anchor [lindex [lsort -real -decreasing -index 1 [lmap clock $free {list $clock [scan_latest $spans $clock]}]] 0 0]
   set target [scan_latest $spans $anchor]
   set window [tcl::mathfunc::max {*}[lmap clock [dict keys $pins] {scan_width $spans $clock}]]
   set changes {}
@@ -312,9 +308,17 @@ proc align_scan_legs {cell step bias} {
     set count [expr {int(floor(($end - [scan_latest $spans $clock]) / $step + $bias))}]
     set count [expr {max($count, -[llength [scan_leg_chain $iterm]])}]
     set mux [$iterm getInst]
+    set added {}
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] -buffer_name ${clock}_scan_delay -location [location $mux]
-      [[[$iterm getNet] getFirstOutput] getInst] setDoNotTouch 1
+      lappend added [[[$iterm getNet] getFirstOutput] getInst]
+    }
+    # supplies first: global_connect skips a dont_touch cell
+    if {[llength $added]} {
+      connect_supplies
+    }
+    foreach buffer $added {
+      $buffer setDoNotTouch 1
     }
     foreach buffer [lrange [scan_leg_chain $iterm] 0 [expr {-$count - 1}]] {
       # an empty argument would strip every buffer of the design
@@ -330,6 +334,31 @@ proc align_scan_legs {cell step bias} {
     }
   }
   return $changes
+}
+
+# Connects every cell's supply pins by the global connection rules.
+# global_connect skips a dont_touch cell (ODB-0383), so a dont_touch cell with
+# an open supply pin drops dont_touch for the connection and takes it back.
+# Returns the number of such cells.
+proc connect_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend held $inst
+        $inst setDoNotTouch 0
+        break
+      }
+    }
+  }
+  suppress_message ODB 383
+  global_connect
+  unsuppress_message ODB 383
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  return [llength $held]
 }
 
 # Delay of one buffer of the longest leg at the slow corner, or the guess
@@ -375,7 +404,6 @@ proc balance_scan_legs {cell guess {incremental 0}} {
     }
     set changes [align_scan_legs $cell $step $bias]
     lappend lines [format "scan leg pass %d, step %.1f ps: %s" $pass $step [expr {[dict size $changes] ? $changes : "aligned"}]]
-    puts [lindex $lines end]
     if {![dict size $changes]} {
       if {$incremental} {
         global_route -end_incremental

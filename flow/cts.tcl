@@ -169,7 +169,6 @@ dict for {name branch} $branches {
     }
   }
 }
-puts "far sinks moved: $moved_sinks"
 
 # SRAM CLOCK PINS ON THE TREE
 # An SRAM clock pin loads 25 fF, about fifty register clock pins, so the pins

@@ -352,7 +352,7 @@ foreach vt $vt_flavours {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fillers
-global_connect
+puts "dont_touch cells connected to the supplies: [connect_supplies]"
 check_placement -verbose
 write_db $build_dir/7_eco.odb
 write_def $build_dir/7_eco.def

@@ -14,25 +14,9 @@ foreach vt $vt_flavours {
 filler_placement $fillers
 
 # SUPPLY PINS
-# global_connect skips dont_touch cells (ODB-0383). The scan legs' delay
-# buffers are dont_touch from the clock tree stage on, so any dont_touch cell
-# with an open supply pin drops it for the connection and takes it back.
-set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![$inst isDoNotTouch]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend held $inst
-      $inst setDoNotTouch 0
-      break
-    }
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
-puts "dont_touch cells connected to the supplies: [llength $held]"
+# Fillers and any cell left open get their supply pins, dont_touch cells
+# included (connect_supplies).
+puts "dont_touch cells connected to the supplies: [connect_supplies]"
 check_placement -verbose
 
 # VIEWS
