@@ -92,52 +92,142 @@ set leaves [clock_leaves $balanced_clock]
 lappend balance_lines [span_line "$balanced_clock after split" [leaf_spans $leaves $balanced_clock]]
 
 # LEAF TRIMS
-# A leaf that lands early at either corner gets trims in front of its sinks,
-# as many as the worse corner asks for, but never so many that it passes the
-# latest sink of the clock. A trim delays less at the fast corner.
-set skew_goal 65.0
+# Both register clocks are balanced leaf by leaf on global routes. The tree
+# stage's trims were counted on placement parasitics, and on small leaves
+# they overshoot: in run clean-2 the latest clk_core sinks were leaves of one
+# to four sinks behind two or three trims, up to 16.6 ps after the latest
+# leaf without a trim. So a trimmed leaf that lands after the latest leaf
+# without a trim at either corner first loses as many trims as bring it back
+# at the worse corner, but never so many that it lands more than the goal
+# before that sink at the other.
+# Then a leaf that lands early at either corner gets trims in front of its
+# sinks, as many as the worse corner asks for, but never so many that it
+# passes the latest sink of its clock. A trim delays less at the fast corner.
+set balanced_clocks {clk_core clk_fe}
+set skew_goal {SS 45.0 FF 32.0}
 set trim_step {SS 22.0 FF 13.0}
-for {set pass 0} {$pass < 2} {incr pass} {
-  set spans [leaf_spans $leaves $balanced_clock]
-  set domain [domain_span $spans]
-  global_route -start_incremental
-  set new_nets {}
-  set trimmed 0
+set lead_tolerance 1.0
+
+# Trim buffers in front of a leaf's sinks, the one driving them first
+proc leaf_trims {leaf} {
+  set chain {}
+  set net [dict get $leaf net]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {_(trim|balance)\d*$} [$inst getName]]} break
+    if {[llength $chain] && [llength [$net getITerms]] != 2} break
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+# The latest sink over the leaves without a trim, by scene
+proc untrimmed_latest {leaves spans} {
+  set result {}
   foreach leaf $leaves span $spans {
+    if {[llength [leaf_trims $leaf]]} continue
+    dict for {scene pair} $span {
+      set high [lindex $pair 1]
+      if {![dict exists $result $scene] || $high > [dict get $result $scene]} {
+        dict set result $scene $high
+      }
+    }
+  }
+  return $result
+}
+
+foreach clock $balanced_clocks {
+  set leaves [clock_leaves $clock]
+  set spans [leaf_spans $leaves $clock]
+  lappend balance_lines [span_line "$clock before trims" $spans]
+
+  # late trimmed leaves
+  set base [untrimmed_latest $leaves $spans]
+  set domain [domain_span $spans]
+  set removals {}
+  foreach leaf $leaves span $spans {
+    set trims [leaf_trims $leaf]
+    if {![llength $trims]} continue
     set count 0
-    set room 99
+    set room [llength $trims]
     dict for {scene pair} $span {
       lassign $pair low high
-      set latest [lindex [dict get $domain $scene] 1]
       set step [dict get $trim_step $scene]
-      set shortfall [expr {$latest - $skew_goal - $low}]
-      if {$shortfall > 0} {
-        set count [expr {max($count, int(ceil($shortfall / $step)))}]
+      set lead [expr {$high - [dict get $base $scene] - $lead_tolerance}]
+      if {$lead > 0} {
+        set count [expr {max($count, int(ceil($lead / $step)))}]
       }
-      set room [expr {min($room, int(floor(($latest - $high) / $step)))}]
+      set earliest [expr {[dict get $base $scene] - [dict get $skew_goal $scene]}]
+      set room [expr {min($room, int(floor(($low - $earliest) / $step)))}]
     }
     set count [expr {min($count, $room)}]
-    if {$count < 1} continue
-    set sinks [dict get $leaf sinks]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $trim_buffer -load_pins [sta_pins $sinks] \
-        -buffer_name [dict get $leaf region]_balance -location [centre $sinks]
-      lappend new_nets [[lindex $sinks 0] getNet]
+    if {$count >= 1} {
+      lappend removals {*}[lrange $trims 0 $count-1]
     }
-    incr trimmed $count
   }
-  lappend balance_lines "trim pass $pass: $trimmed buffers"
-  if {!$trimmed} {
-    global_route -end_incremental
-    break
+  if {[llength $removals]} {
+    global_route -start_incremental
+    foreach buffer $removals {
+      # an empty argument would strip every buffer of the design
+      set cells [get_cells [$buffer getName]]
+      if {[llength $cells] != 1} {
+        error "trim buffer [$buffer getName] not found"
+      }
+      remove_buffers $cells
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/6_congestion_untrim_$clock.rpt
+    estimate_parasitics -global_routing
+    set leaves [clock_leaves $clock]
+    set spans [leaf_spans $leaves $clock]
   }
-  assign_clock_rule $new_nets
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/6_congestion_trim$pass.rpt
-  estimate_parasitics -global_routing
-  set leaves [clock_leaves $balanced_clock]
-  lappend balance_lines [span_line "$balanced_clock after trim pass $pass" [leaf_spans $leaves $balanced_clock]]
+  lappend balance_lines "$clock late trims removed: [llength $removals]"
+
+  # early leaves
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set domain [domain_span $spans]
+    global_route -start_incremental
+    set new_nets {}
+    set trimmed 0
+    foreach leaf $leaves span $spans {
+      set count 0
+      set room 99
+      dict for {scene pair} $span {
+        lassign $pair low high
+        set latest [lindex [dict get $domain $scene] 1]
+        set step [dict get $trim_step $scene]
+        set shortfall [expr {$latest - [dict get $skew_goal $scene] - $low}]
+        if {$shortfall > 0} {
+          set count [expr {max($count, int(ceil($shortfall / $step)))}]
+        }
+        set room [expr {min($room, int(floor(($latest - $high) / $step)))}]
+      }
+      set count [expr {min($count, $room)}]
+      if {$count < 1} continue
+      set sinks [dict get $leaf sinks]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $trim_buffer -load_pins [sta_pins $sinks] \
+          -buffer_name [dict get $leaf region]_balance -location [centre $sinks]
+        lappend new_nets [[lindex $sinks 0] getNet]
+      }
+      incr trimmed $count
+    }
+    lappend balance_lines "$clock trim pass $pass: $trimmed buffers"
+    if {!$trimmed} {
+      global_route -end_incremental
+      break
+    }
+    assign_clock_rule $new_nets
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/6_congestion_trim_${clock}_$pass.rpt
+    estimate_parasitics -global_routing
+    set leaves [clock_leaves $clock]
+    set spans [leaf_spans $leaves $clock]
+    lappend balance_lines [span_line "$clock after trim pass $pass" $spans]
+  }
 }
+
 # SCAN CLOCK LEGS ON GLOBAL ROUTES
 # The trees changed since the legs were set, so the legs are aligned again.
 lappend balance_lines {*}[balance_scan_legs BUFx2_ASAP7_75t_SL 15.0 1]
