@@ -4,8 +4,10 @@ Release 1.1: scan clock, spare cells and a repeatable build
 Release 1.1 keeps the RTL of release 1.0 and changes the base layers. The
 three root muxes get planned delays on their ``scan_clk`` legs, the
 placement stage adds spare cells, and every stage runs on a pinned thread
-count. This record covers the runs that decided the changes and the clean
-rebuild that became the release.
+count. On global routes both register clocks are balanced leaf by leaf.
+This record covers the runs that decided the changes, the first clean
+rebuild (run clean-2), and the rebuild that became the release (run
+clean-3).
 
 Scan clock in shift mode
 ------------------------
@@ -130,8 +132,8 @@ names have two words (CLOCK TREE) as empty, because the section list was
 split into words. A stamp now hashes every section whose whole name stands
 in the list.
 
-Clean rebuild, run clean-2
---------------------------
+First clean rebuild, run clean-2
+--------------------------------
 
 Run clean-2 is ``make signoff`` in a clean clone of commit a204084, with
 ``build/`` an empty link under /var/cache, on the Makefile's twelve threads.
@@ -178,43 +180,142 @@ The spare report of the finished database:
     largest_distance_um 18.19 limit 20.0 (|dx| + |dy| between centres)
     failures 0
 
+Run clean-2 passed sign-off after the finish-stage fix and every own check,
+but two points stayed open: its functional skews were slightly worse than
+release 1.0's while every insertion fell, and no clean checkout of one
+commit had built it end to end. The scan-leg buffers also still got their
+supply pins only in the finish stage.
+
+Functional skew on global routes
+--------------------------------
+
+Run clean-2 left the functional skews slightly worse than release 1.0
+(clk_core 66.8 against 63.3 ps at SS, 46.6 against 40.7 at FF; clk_fe 54.8
+against 54.3), while every insertion fell. We read the latency of every
+leaf on clean-2's finished database at SS and FF:
+
+- The latest clk_core sinks were small leaves (one to four flops) behind two
+  or three of the tree stage's trims, which had been counted on placement
+  parasitics. The latest one, ``channel2_trim5431``, landed 16.6 ps after
+  the latest leaf without a trim (300.4 against 283.8 ps at SS).
+- The earliest clk_fe sinks were the six leaves of channel 1's plain flops
+  (236.5 to 249.8 ps at SS), whose branch takes no planned delay because its
+  own late leaf already held the clock's latest sink. Every other clk_fe leaf
+  landed at 262.7 ps or later.
+- The clock balance on global routes trimmed clk_core only, to a goal of
+  65 ps.
+
+The balance step on global routes now treats clk_core and clk_fe alike. A
+trimmed leaf that lands after the latest leaf without a trim first loses as
+many trims as bring it back, as long as it stays inside the goal at the
+other corner. Then every leaf more than 45 ps (32 ps at FF) before its
+clock's latest sink gets trims, as before never past that sink. Run
+balance-a ran the routing stage to global route on clean-2's tree database
+with the change (commit 1d96b61 with the change that became e215f34):
+
+::
+
+    clk_core before trims  SS 241.6..318.7 skew 77.1  FF 151.1..203.1 skew 52.0
+    clk_core late trims removed: 14
+    clk_core trim pass 0: 81 buffers
+    clk_core after trim pass 0  SS 253.5..298.4 skew 44.9  FF 155.8..187.3 skew 31.5
+    clk_fe before trims  SS 252.5..310.7 skew 58.2  FF 162.2..204.2 skew 42.0
+    clk_fe trim pass 0: 6 buffers
+    clk_fe after trim pass 0  SS 280.8..310.7 skew 29.9  FF 174.0..204.2 skew 30.2
+    scan_clk  SS 295.9..340.8 skew 44.9  FF 180.0..217.3 skew 37.3
+
+Clean-2's global route had ended clk_core at 64.9 ps (SS) and 46.8 ps (FF)
+and left clk_fe at 58.2 and 42.0 ps. Setup at global route stayed at
++10.7 ps for clk_core at SS, and hold repair inserted 329 buffers against
+334.
+
+The supply fix moved to its cause at the same time. One procedure in the
+back-end procedures connects every supply pin, dont_touch cells included,
+and the scan legs call it before they set dont_touch on a new buffer. The
+finish stage and the ECO stage call it too. On run clean-3's tree database
+none of the 526 dont_touch cells (the seven scan-leg buffers of that stage
+among them) has an open supply pin, and its finish stage found no
+dont_touch cell left to connect, the two buffers added on global routes
+included.
+
+Clean rebuild, run clean-3
+--------------------------
+
+Run clean-3 is ``make signoff`` in a clean clone of commit e215f34, with
+``build/`` an empty link under /var/cache, on the Makefile's twelve threads.
+It built every stage to GDS in one pass (detailed routing 0 violations) and
+gave ``SIGNOFF PASS quadrille_hist: 28 passed``, ``record`` included (20 of
+20 within 2% of run clean-2's figures), and every own check passed. Its
+global route repeated run balance-a line for line.
+
+The trunk report of run clean-3 (extracted parasitics, 5% derates, ps):
+
+::
+
+    domain      sinks   SS_ins/skew   TT_ins/skew   FF_ins/skew
+    clk_core     4307    283.2/50.5    215.6/40.2    178.8/34.2
+    clk_fe       2394    290.8/28.0    223.9/21.5    190.3/21.8
+    hclk           90    146.6/10.3     113.3/7.7      96.1/6.7
+    scan_clk     6791    321.9/50.5    243.6/40.2    201.6/34.9
+
+    scan_clk latency        sinks      SS_min/mean/max      FF_min/mean/max
+    clk_core                 4307    271.4/290.9/321.9    166.7/184.9/200.9
+    clk_fe                   2394    283.4/298.7/311.3    179.8/188.7/201.6
+    hclk                       90    284.1/288.7/294.4    177.6/181.0/184.3
+
+    gate levels: 1 for every gate, 54.5 to 59.6 ps from the root at SS
+    clock-tree pin slew: worst 43.3 ps at TT over 9,739 pins, none over 60
+
+The clk_core leg carries one BUFx2 and the hclk leg eight. The ``scan_clk``
+domain's skew is again clk_core's own spread. The earliest clk_core sinks
+are now channel 3's and channel 0's plain flops (232.7 ps at SS in the
+functional mode), which the goal of 45 ps on global routes left untrimmed.
+
+The spare report of the finished database is that of run clean-2 line for
+line in its counts (55 clusters, 543 cells, two spare flops in each of the
+twelve gated regions), and the farthest standard cell is again 18.19 um
+from a cluster. Six spare flops hang on trimmed leaves (four in run
+clean-2), the two of channel 1's clk_fe region among them.
+The idle ratio reads 11.37% (limit 15%), the final checks 9.6% SLVT (4,400
+cells) and 56.7% utilization (56.4% without spares).
+
 Before and after, sign-off figures unless named otherwise:
 
-===================================  ==============  ==============
-figure                               clean-1 (1.0)   clean-2 (1.1)
-===================================  ==============  ==============
-setup, SS (func)                     +23.6 ps        +11.3 ps
-hold, FF, func / shift               +8.0 / +4.6 ps  +7.6 / +5.7 ps
-sign-off ``clock_skew_ns``           174.6 ps        62.5 ps
-scan_clk skew SS / FF (trunk)        187.9 / 122.1   66.8 / 46.6
-scan_clk insertion SS (trunk)        347.7 ps        321.3 ps
-clk_core skew / insertion SS         63.3 / 302.8    66.8 / 300.4
-clk_fe skew / insertion SS           54.3 / 320.2    54.8 / 291.3
-hclk skew / insertion SS             41.2 / 178.2    10.1 / 147.2
-hold buffers                         2,025           1,541
-cells                                45,549          45,795 (543 spare)
-utilization, placed                  53.9%           54.3% (53.9% without spares)
-utilization, finished (final check)  56.5%           56.7%
-power, workload (TT)                 84.6 mW         85.2 mW
-===================================  ==============  ==============
+===================================  ==============  ==============  ==============
+figure                               clean-1 (1.0)   clean-2         clean-3 (1.1)
+===================================  ==============  ==============  ==============
+setup, SS (func)                     +23.6 ps        +11.3 ps        +10.8 ps
+hold, FF, func / shift               +8.0 / +4.6 ps  +7.6 / +5.7 ps  +6.6 / +6.6 ps
+sign-off ``clock_skew_ns``           174.6 ps        62.5 ps         46.9 ps
+scan_clk skew SS / FF (trunk)        187.9 / 122.1   66.8 / 46.6     50.5 / 34.9
+scan_clk insertion SS (trunk)        347.7 ps        321.3 ps        321.9 ps
+clk_core skew / insertion SS         63.3 / 302.8    66.8 / 300.4    50.5 / 283.2
+clk_core skew FF                     40.7            46.6            34.2
+clk_fe skew / insertion SS           54.3 / 320.2    54.8 / 291.3    28.0 / 290.8
+clk_fe skew FF                       38.3            38.2            21.8
+hclk skew / insertion SS             41.2 / 178.2    10.1 / 147.2    10.3 / 146.6
+hold buffers                         2,025           1,541           1,536
+cells                                45,549          45,795          45,773 (543 spare)
+utilization, placed                  53.9%           54.3%           54.3% (53.9% without spares)
+utilization, finished (final check)  56.5%           56.7%           56.7%
+power, workload (TT)                 84.6 mW         85.2 mW         85.1 mW
+===================================  ==============  ==============  ==============
 
-The worst twenty clk_core setup paths at SS (+11.3 to +34.8 ps) are the AHB
+Every functional insertion and skew of the trunk report is better than
+release 1.0's at every corner. Against run clean-2, hclk moved by 0.1 to 0.2 ps with the
+routes (its tree is not changed by the balance step), and the ``scan_clk``
+insertion rose by 0.6 ps, because the clk_core leg now carries one delay.
+
+The worst twenty clk_core setup paths at SS (+10.8 to +33.8 ps) are the AHB
 read-data mux into ``response_data`` from the channel offsets, the
-divider's operand and partial registers from the peak finder's job, the
-estimator's first and second stages (``stage1_pair_sums`` from the weights,
-the class compare into ``stage2_class``), the walk stage's ``stepped_held``
-from the return queue record, the accumulator's SRAM read to write data,
-and ``m_axis_tready`` into the output data. None is a crossing, an enable
-path or a ``scan_clk`` path.
+divider's partial and divisor registers from the peak finder's job, the
+walk stage's ``stepped_held`` from the return queue record, the estimator's
+first and second stages (``stage1_pair_sums`` from the weights, the class
+compare into ``stage2_class``), and channel 2's accumulator read from bank
+0 into bank 1's write data. None is a crossing, an enable path or a
+``scan_clk`` path. Setup keeps +10.8 ps, above the aim of +10 ps but
+12.8 ps under release 1.0. The twenty paths are the classes of run
+clean-2, less ``m_axis_tready`` into the output data, which has left them.
 
-Two functional figures moved the wrong way: clk_core's skew is 3.5 ps
-larger at SS (66.8 against 63.3 ps) and 5.9 ps at FF, and clk_fe's 0.5 ps
-at SS. The planned delays no longer take a branch past its clock's latest
-sink, so the spread branches keep their means short and their early leaves
-lower, and the clock balance holds clk_core to 65 ps on global routes only.
-Insertion fell in all three domains. Setup keeps +11.3 ps, above the aim of
-+10 ps but 12.3 ps under release 1.0.
-
-The trunk report above is that of the finish-stage rerun, line for line the
-same as on the first finish. The ``scan_clk`` legs are aligned at SS, and
-their FF skew was read, not aimed at.
+The ``scan_clk`` legs are aligned at SS, and their FF skew was read, not
+aimed at. Not run on clean-3: the ECO stage, which no run needed.

@@ -36,5 +36,7 @@ legs-b             ea6ffdd+   grt      +10.3    0        +12.4   0          --  
 legs-c             ea6ffdd+   cts      +28.0    0        +7.7    --         --      --      release 1.1 (scan legs)
 legs-d             e6d3468    cts      +28.0    0        +7.5    --         --      --      release 1.1 (scan legs)
 rel-a              e6d3468    grt      --       --       --      0          --      --      release 1.1 (stopped)
-clean-2            8e2a99c    signoff  +11.3    0        +5.7    0          0       6,412   release 1.1
+clean-2            8e2a99c    signoff  +11.3    0        +5.7    0          0       6,412   release 1.1 (first rebuild)
+balance-a          1d96b61+   grt      +10.7    0        +15.0   0          --      --      release 1.1 (clock balance)
+clean-3            e215f34    signoff  +10.8    0        +6.6    0          0       6,410   release 1.1
 =================  =========  =======  =======  =======  ======  =========  ======  ======  ============================
