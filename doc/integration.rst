@@ -9,11 +9,10 @@ bus select. Clocks, resets and scan control can be shared between slices.
 Behaviour at the ports is defined in Quadrille-HIST interface, and the design
 inside the block in Quadrille-HIST design plan.
 
-The figures in these notes come from run clean-2, the ``make signoff`` of
-release 1.1 (commit a204084 in a clean checkout, its finish stage rebuilt at
-commit 8e2a99c): its finished database, the views written from it by the
-scripts of ``make views``, and its record (Release 1.1, section Clean
-rebuild, run clean-2).
+The figures in these notes come from run clean-3, the ``make signoff`` of
+release 1.1 (commit e215f34 in a clean checkout): its finished database,
+the views that ``make views`` wrote from it, and its record (Release 1.1,
+section Clean rebuild, run clean-3).
 
 Pins
 ----
@@ -66,21 +65,21 @@ the pin), in ps:
 ============  ===========  ===========  ===========
 clock         SS           TT           FF
 ============  ===========  ===========  ===========
-``clk_core``  206 to 295   157 to 221   130 to 182
-``clk_fe``    206 to 284   160 to 216   136 to 183
-``hclk``      114 to 135   91 to 104    78 to 89
+``clk_core``  205 to 280   156 to 209   130 to 171
+``clk_fe``    230 to 283   180 to 215   151 to 182
+``hclk``      114 to 134   90 to 103    77 to 88
 ============  ===========  ===========  ===========
 
-With the 5% derates, the trunk report of run clean-2 puts the latest
-clk_core sink at 300.4 ps at SS, the latest clk_fe sink at 291.3 ps and the
-latest hclk sink at 147.2 ps, with skews of 66.8, 54.8 and 10.1 ps.
+With the 5% derates, the trunk report of run clean-3 puts the latest
+clk_core sink at 283.2 ps at SS, the latest clk_fe sink at 290.8 ps and the
+latest hclk sink at 146.6 ps, with skews of 50.5, 28.0 and 10.3 ps.
 
 In shift mode ``scan_clk`` reaches every sink through the three root muxes.
 Its pin drives one BUFx6f, and each mux's ``scan_clk`` input has a chain of
-BUFx2 behind that buffer (eight for hclk, none for clk_core and clk_fe in
-run clean-2) that aligns the trees. Over all 6,791 sinks the trunk report
-gives 321.3 ps of insertion and 66.8 ps of skew at SS, 244.6 and 53.6 ps at
-TT and 203.3 and 46.6 ps at FF. A tester that shares ``scan_clk`` between
+BUFx2 behind that buffer (eight for hclk, one for clk_core and none for
+clk_fe in run clean-3) that aligns the trees. Over all 6,791 sinks the
+trunk report gives 321.9 ps of insertion and 50.5 ps of skew at SS, 243.6
+and 40.2 ps at TT and 201.6 and 34.9 ps at FF. A tester that shares ``scan_clk`` between
 slices sees each slice's shift registers within that window.
 
 Resets
@@ -147,10 +146,10 @@ and early for the minimum:
 ==================  ===============  ===============  ===============
 clock               SS (late/early)  TT               FF
 ==================  ===============  ===============  ===============
-``clk_core``        252.9 / 215.6    194.0 / 167.1    162.9 / 140.9
-``clk_fe``          277.8 / 235.3    212.4 / 181.2    177.0 / 152.6
-``hclk``            141.8 / 121.2    110.2 / 94.9     93.8 / 81.2
-``scan_clk``        292.3 / 253.4    220.6 / 192.4    182.6 / 158.7
+``clk_core``        253.0 / 214.1    193.8 / 166.4    163.2 / 140.2
+``clk_fe``          277.9 / 236.4    212.6 / 181.6    177.3 / 152.6
+``hclk``            141.0 / 120.6    109.4 / 94.2     92.8 / 80.9
+``scan_clk``        299.5 / 256.7    226.0 / 195.2    186.1 / 161.5
 ==================  ===============  ===============  ===============
 
 These arrivals include the 5% derates and the BUFx2 at the clock pin, as
@@ -209,7 +208,7 @@ resets at 1, set ``test_mode`` and ``scan_en`` to 1, and clock ``scan_clk``
 at up to 100 MHz. The muxes in front of the clock roots then pass
 ``scan_clk`` and every clock gate is held open. A full load takes 1,190
 cycles, the longest chain. The lengths are those of the chain list of run
-clean-2, which the clock tree stage re-orders without moving a flop to
+clean-3, which the clock tree stage re-orders without moving a flop to
 another chain, and a later layout can change them. Only shift has a sign-off
 mode and a delivered SDC. Capture (``scan_en`` at 0 with ``test_mode`` at 1)
 is timed only in the flow, where both are left free.
@@ -245,7 +244,7 @@ clear of the macros, their halos and the clock fence, and more are added
 where a cell is still beyond the step. The limit is that every standard
 cell lies within 20 um of a cluster, measured as |dx| + |dy| from the
 centre of the cell to the mean centre of the cluster's cells. The finished
-database of run clean-2 has 55 clusters (440 spare gates and 55 tie cells),
+database of run clean-3 has 55 clusters (440 spare gates and 55 tie cells),
 and its farthest cell lies 18.2 um from a cluster.
 
 Each gated region has two spare scan flops (SDFHx1_ASAP7_75t_L) on its own
@@ -256,7 +255,7 @@ cell of their own, and QN is open. The clock tree stage gives them leaves
 of their region's tree like any other register, so the flops themselves are
 not dont_touch. Only their tie cells and nets are.
 
-The spares add 543 cells and 56.3 um2, 0.3% of the core. In run clean-2
+The spares add 543 cells and 56.3 um2, 0.3% of the core. In run clean-3
 placed utilization is 54.3% with them and 53.9% without, and finished
 utilization 56.7% and 56.4%.
 
@@ -285,10 +284,10 @@ grid connects to the M7 supply straps from M8. Sign-off measured, at TT
 (0.7 V, 25 C) over the workload window of the testbench:
 
 ===============================  ==================
-figure                           run clean-2
+figure                           run clean-3
 ===============================  ==================
-total power                      85.2 mW
-of it in the clock               5.34 mW
+total power                      85.1 mW
+of it in the clock               5.29 mW
 static IR drop, VDD              0.91% (6.4 mV)
 static IR drop, VSS              0.87% (6.1 mV)
 ===============================  ==================
@@ -302,8 +301,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the finished database and its SPEF
-into the build folder, each corner in sessions of its own (about 6 minutes
-for run clean-2's database, on twelve threads beside two sign-off runs). Nothing of it is committed.
+into the build folder, each corner in sessions of its own (about 7.5 minutes
+for run clean-3's database, on twelve threads). Nothing of it is committed.
 
 ==================================  ===============================================
 file                                content
@@ -353,14 +352,14 @@ late clock-to-output must agree within 1 ps. That is far above rounding, and
 below what a model would be off by if it were written with the BUFx2 at the
 clock pin (3 to 5 ps), with the derates (5% of the path) or at another
 corner (30 ps and more). The early clock-to-output may read at most 30 ps
-optimistic. The largest differences on the views of run clean-2 (the check
+optimistic. The largest differences on the views of run clean-3 (the check
 took about 3.5 minutes):
 
 ======  ==========================  ===================
 corner  setup, hold and late (ps)   early (ps)
 ======  ==========================  ===================
 SS      0.001                       24.4
-TT      0.001                       16.7
+TT      0.001                       16.6
 FF      0.001                       12.4
 ======  ==========================  ===================
 

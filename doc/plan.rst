@@ -243,6 +243,13 @@ The delay is placed at the head of the region's tree, below its gate, so
 every gate stays within two levels of the root and its clock pin stays near
 60 ps.
 
+Planned delays are set on placement parasitics, so the routing stage
+balances clk_core and clk_fe again on global routes, leaf by leaf. A leaf
+that lands more than 45 ps (32 ps at FF) before its clock's latest sink gets
+small buffers in front of its flops, never so many that it passes that sink.
+A leaf that earlier trims have put after the latest leaf without a trim
+loses trims first.
+
 The budgets hold per domain, for clk_core, clk_fe and hclk alike. Insertion is
 at most 350 ps, gates included. Skew is at most 80 ps over every sink of the
 domain, gated or not, SRAM clock pins (``rclk``, ``wclk``, ``clk``) included.
