@@ -318,4 +318,12 @@ compare into ``stage2_class``), and channel 2's accumulator read from bank
 clean-2, less ``m_axis_tready`` into the output data, which has left them.
 
 The ``scan_clk`` legs are aligned at SS, and their FF skew was read, not
-aimed at. Not run on clean-3: the ECO stage, which no run needed.
+aimed at.
+
+The ECO stage is not part of the release. Since its supply step changed, it
+was run once on clean-3's finished database (run eco-3, ``make eco`` in the
+same checkout, 2,234 s). It found one net with pins over its slew bar at SS
+and grew the driver (BUFx6f to BUFx8, 269.3 ps), rerouted 2 nets with 0
+router violations, found no dont_touch cell to connect, and left setup at
++10.8 ps. Its hold figure at FF (+3.9 ps) is the flow's view with both modes
+merged, which sign-off reads per mode as +6.6 ps on the finished database.

@@ -39,4 +39,5 @@ rel-a              e6d3468    grt      --       --       --      0          --  
 clean-2            8e2a99c    signoff  +11.3    0        +5.7    0          0       6,412   release 1.1 (first rebuild)
 balance-a          1d96b61+   grt      +10.7    0        +15.0   0          --      --      release 1.1 (clock balance)
 clean-3            e215f34    signoff  +10.8    0        +6.6    0          0       6,410   release 1.1
+eco-3              e215f34    eco      +10.8    0        +3.9    0          0       --      release 1.1 (ECO stage check)
 =================  =========  =======  =======  =======  ======  =========  ======  ======  ============================
