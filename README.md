@@ -85,6 +85,9 @@ Open:
   run.
 - Figures that rest on the SRAMs' typical-only views are estimates: power,
   IR drop and paths through the macros.
+- The late-trim step of the clock balance computes a domain span that it
+  never reads. It sits in an input of the signed-off routing stage and is
+  left until that stage next changes.
 
 ## Release 1.1
 
