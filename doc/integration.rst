@@ -79,8 +79,9 @@ Its pin drives one BUFx6f, and each mux's ``scan_clk`` input has a chain of
 BUFx2 behind that buffer (eight for hclk, one for clk_core and none for
 clk_fe in run clean-3) that aligns the trees. Over all 6,791 sinks the
 trunk report gives 321.9 ps of insertion and 50.5 ps of skew at SS, 243.6
-and 40.2 ps at TT and 201.6 and 34.9 ps at FF. A tester that shares ``scan_clk`` between
-slices sees each slice's shift registers within that window.
+and 40.2 ps at TT and 201.6 and 34.9 ps at FF. A tester that shares
+``scan_clk`` between slices sees each slice's shift registers within that
+window.
 
 Resets
 ------
