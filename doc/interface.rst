@@ -7,6 +7,14 @@ Quadrille-HIST slice, in enough detail to verify the block from outside.
 configuration, 3 to 5 supported). Channel numbers run from 0 to
 ``CHANNELS-1``.
 
+This is specification 1.2, which release 1.2 implements. Releases 1.0 and 1.1
+implement specification 1.1, which differs in two points:
+
+* ``ID[7:0]`` reads 0x01.
+* A write to ``WALK_STEP`` or to a ``WALK_TABLE`` entry while a channel is in
+  READOUT gets OKAY and is performed, and a frame in READOUT then uses either
+  the old or the new value.
+
 Ports
 -----
 
@@ -381,7 +389,7 @@ Global registers:
    * - 0x000
      - ``ID``
      - R
-     - [31:16] 0x5148, [15:8] ``CHANNELS``, [7:0] 0x01
+     - [31:16] 0x5148, [15:8] ``CHANNELS``, [7:0] 0x02
    * - 0x004
      - ``WALK_STEP``
      - R/W
@@ -482,15 +490,28 @@ Accesses that meet
    * - write to ``RANGE_START``, ``BIN_SHIFT``, ``WEIGHTS``, ``BOUNDARY01``,
        ``BOUNDARY2`` or ``WALK_OFFSETc`` of a channel that is not IDLE
      - ERROR, nothing changes
+   * - write to ``WALK_STEP`` or to a ``WALK_TABLE`` entry while any channel
+       is in READOUT
+     - ERROR, nothing changes. The check is made in the core cycle that
+       grants the write, which for ``WALK_STEP`` is the cycle in which the
+       core executes the request and for the table the cycle in which the
+       table is granted to the bus access. A write is therefore also refused
+       when a channel enters READOUT between its address phase and that
+       cycle. Reads get OKAY as usual. Software can change the table and
+       ``WALK_STEP`` between frames, and a refused write can be retried once
+       no channel is in READOUT.
    * - ``WALK_TABLE`` access in the core cycle of a class-3 walk lookup
      - the lookup reads the table first, with the entries as they were before
-       the access. The access waits that one core cycle and then completes
-       with its own entry. Nothing else in the walk stage delays a table
-       access. A write is seen by lookups that start after its response.
-       Software should not change the table while a channel is in READOUT,
-       since a frame may then use either value.
-   * - ``WALK_STEP`` write while a channel is in READOUT
-     - that frame's update uses the old or the new step; the order is free
+       the access. The access waits that one core cycle and is then granted,
+       and a read completes with its own entry. A write is checked against
+       READOUT at that grant, after the wait. Nothing else in the walk stage
+       delays a table access. A write is seen by lookups that start after its
+       response.
+   * - ``WALK_TABLE`` write waiting in the core when ``rst_core_n`` is
+       asserted
+     - the entry is written on the first core clock edge of the reset,
+       unless a channel is in READOUT at that edge, and the bus gets ERROR.
+       The walk table is not reset, so a retry writes the same entry.
    * - ARM or STOP during any reset
      - ERROR (ARM); STOP gets ERROR unless the channel is ARMED and the core
        end is out of reset
