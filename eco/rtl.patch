@@ -40,15 +40,7 @@ diff -ru a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
    logic        execute_error;
    logic [31:0] execute_data;
    logic        config_write;
-@@ -306,6 +318,7 @@
-         execute_data[8+:CHANNELS]    = aborted;
-       end else begin
-         execute_data[7:0] = walk_step;
-+        execute_error     = write && any_readout;
-       end
-     end else begin
-       case (register)
-@@ -366,6 +379,7 @@
+@@ -366,6 +378,7 @@
    assign table_write      = write;
    assign table_index      = address[6:0];
    assign table_write_data = write_data[27:0];
@@ -56,18 +48,19 @@ diff -ru a/rtl/ahb_regs.sv b/rtl/ahb_regs.sv
  
    // handshake and response
    always_ff @(posedge clk_core_readout) begin
-@@ -391,8 +405,9 @@
+@@ -409,6 +422,11 @@
            end
          end
+       endcase
++
++      // WALK_STEP and table writes are refused in the cycle that grants them
++      if (write && any_readout && ((executing && global_access && !status_access) || table_grant)) begin
++        response_error <= 1'b1;
++      end
+     end
+   end
  
-+        // A table write is refused in the cycle of its grant.
-         CORE_TABLE: begin
--          response_error <= 1'b0;
-+          response_error <= table_grant && write && any_readout;
-           if (table_grant && write) begin
-             core_state         <= CORE_IDLE;
-             acknowledge_toggle <= !acknowledge_toggle;
-@@ -452,7 +467,7 @@
+@@ -452,7 +470,7 @@
    always_ff @(posedge clk_core_readout) begin
      if (core_reset) begin
        walk_step <= '0;
