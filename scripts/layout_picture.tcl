@@ -154,6 +154,25 @@ dict for {cluster points} $spare_places {
 }
 puts "spare clusters marked [dict size $spare_places]"
 
+# SPARES TAKEN
+# With PICTURE_TAKEN set, a spare whose output drives a net is marked with a
+# red x, as an ECO leaves it
+set taken 0
+if {[info exists ::env(PICTURE_TAKEN)]} {
+  foreach inst [$block getInsts] {
+    if {![regexp "^${spare_prefix}_cluster\\d+_" [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set box [$inst getBBox]
+        add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+          -anchor center -color red -size 12 x
+        incr taken
+      }
+    }
+  }
+  puts "spares taken marked $taken"
+}
+
 # LEGEND
 set characters 0
 dict for {label colour} $colours { incr characters [expr {[string length $label] + 3}] }
@@ -164,10 +183,13 @@ dict for {label colour} $colours {
   set x [expr {$x + $span}]
 }
 add_label -position [list $left [expr {$bottom - 1.0}]] -anchor "top left" -color white -size 10 \
-  "+ spare cluster   o spare flop"
+  [expr {$taken ? "+ spare cluster   o spare flop   x spare taken" : "+ spare cluster   o spare flop"}]
 
 # An offscreen viewer has no size of its own, so the area must be given.
 set picture [file normalize $build_dir/layout.png]
+if {[info exists ::env(PICTURE_OUT)]} {
+  set picture [file normalize $::env(PICTURE_OUT)]
+}
 file delete $picture
 save_image -area [list [expr {$left - 2}] [expr {$bottom - 7}] [expr {$right + 2}] [expr {$top + 7}]] -width 800 $picture
 if {![file exists $picture]} {

@@ -73,10 +73,11 @@ set cluster_count [$property getValue]
 set by_master {}
 set used {}
 set centres {}
-set place_lines [list [format "%-8s %8s %8s %6s" cluster x_um y_um cells]]
+set place_lines [list [format "%-8s %8s %8s %6s %6s" cluster x_um y_um cells free]]
 for {set cluster 0} {$cluster < $cluster_count} {incr cluster} {
   set name ${spare_prefix}_cluster$cluster
   set members {}
+  set free {}
   foreach {kind master} [concat $spare_cluster_cells [list tie $spare_tie]] {
     set inst [$block findInst ${name}_$kind]
     if {$inst eq "NULL"} {
@@ -105,20 +106,31 @@ for {set cluster 0} {$cluster < $cluster_count} {incr cluster} {
       fail floating "${name}_$kind has a [lindex $state 0] input [lindex $state 1]"
     } elseif {$state eq "used"} {
       lappend used ${name}_$kind
+    } else {
+      lappend free $inst
     }
   }
-  if {![llength $members]} continue
+
+  # A cluster is measured from its tie cell and free gates, so one that a
+  # change has used up no longer counts
+  if {![llength $free]} continue
+  set points {}
+  foreach inst $members {
+    if {$inst in $free || [string match *_tie [$inst getName]]} {
+      lappend points $inst
+    }
+  }
   set sum_x 0.0
   set sum_y 0.0
-  foreach inst $members {
+  foreach inst $points {
     set box [$inst getBBox]
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
-  set x [expr {$sum_x / [llength $members]}]
-  set y [expr {$sum_y / [llength $members]}]
+  set x [expr {$sum_x / [llength $points]}]
+  set y [expr {$sum_y / [llength $points]}]
   lappend centres [list $cluster $x $y]
-  lappend place_lines [format "%-8d %8.2f %8.2f %6d" $cluster [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $members]]
+  lappend place_lines [format "%-8d %8.2f %8.2f %6d %6d" $cluster [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $members] [llength $free]]
 }
 
 # SPARE FLOPS
@@ -263,7 +275,7 @@ lappend lines {*}$place_lines
 lappend lines ""
 lappend lines [format "largest_distance_um %.2f limit %.1f (%s to cluster %s, |dx| + |dy| between centres)" \
   $largest $spare_distance_limit [plain_name [lindex $farthest 1]] [lindex $farthest 2]]
-lappend lines "used_spares [llength $used] [lrange $used 0 9]"
+lappend lines "used_spares [llength $used] $used"
 lappend lines "failures $failures $failed_rules"
 puts [join $lines \n]
 if {![info exists ::env(SPARE_CASE)]} {
