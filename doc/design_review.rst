@@ -3,8 +3,10 @@ Quadrille-HIST design review
 
 Each row is a fault shown by working a concrete case through the design:
 DR rows from the review of the plan before design work, SR rows from the
-second review of the revised design, RR rows from the review of release 1.0. The fix is in Quadrille-HIST design plan
-unless the row gives a reason for none. A run named ``test=NAME`` is a run of
+second review of the revised design, RR rows from the review of release 1.0
+and ER rows from the reviews of the functional ECO, first planned on release
+1.0 and made on release 1.1's spares as release 1.2. The fix is in
+Quadrille-HIST design plan unless the row gives a reason for none. A run named ``test=NAME`` is a run of
 the top-level testbench, and the other runs are flow or sign-off reports.
 
 ======  ==============================================  ========  ==============================================  ======================
@@ -93,5 +95,38 @@ RR-1    In shift mode ``scan_clk`` reaches every sink   high      A planned dela
         the hclk sinks arrive 100 to 140 ps before                arrivals to the latest tree's. The trunk
         the others, so sign-off's clock skew reads                report measures the ``scan_clk`` domain at SS,
         174.6 ps against the 80 ps of a domain.                   TT and FF.
+ER-1    A ``WALK_TABLE`` write is decoded in the cycle  high      The refusal is decided in the grant cycle: the  test=locked,
+        in which a channel pops its frame-end marker              ``WALK_STEP`` load select and the table's       test=backpressure (ECO
+        and is granted one cycle later, with the                  write term are gated by the any-READOUT net,    testbench)
+        channel already in READOUT. Decided at decode,            and the response error is set in that cycle.
+        the write lands and gets OKAY.
+ER-2    New logic from an unrepaired netlist drives     high      The ECO is placed on spares ahead of the        ECO sign-off timing,
+        the walk-table pins, which need hold time at              release's gates at the table pins, and the ECO  both modes, SS and FF
+        every corner, from flops on the ungated                   stage reports setup and hold at every changed
+        branch. Hold at FF fails.                                 endpoint. Spare and hold buffers remain for
+                                                                  repair.
+ER-3    With the release's design file, gate            high      The ECO configuration has its own design file,  CI on the ECO
+        simulation runs the 1.1 testbench on the ECO              written by make with the patched RTL and        configuration
+        netlist and rtl compares it with the 1.1 RTL,             testbench. CI builds the copies before it runs
+        so both fail while equivalence passes.                    that configuration's design and bench checks.
+ER-4    Whole fan-in cones of the response error, read  medium    The change is cut at nets that exist in the     cells_added of the ECO
+        data and grant bring in the register decode,              release, and the new gates connect to them.     sign-off
+        well over 100 cells for a change of about 15
+        gates.
+ER-5    An ``except`` entry for fill matches no change  medium    None needed since the change moved to release   frozen check of the
+        and fails the frozen check.                               1.2: base layers and fill are frozen whole,     ECO configuration
+                                                                  and the configuration has no ``except``.
+ER-6    Cut cone by cone, each of about eleven          high      The any-READOUT term is built once from the     ECO record (spares by
+        endpoints rebuilds the five-input READOUT OR,             channels' READOUT decodes and gates the shared  kind and cluster),
+        and each ``WALK_STEP`` bit gets its own mux,              terms (load select, table write term, response  cells_added
+        50 to 60 gates against one NAND2 and one NOR2             error), never a register's D input.
+        a cluster.
+ER-7    The nearest release net to a table pin is the   high      The write term is gated at its source, ahead    hold at the four table
+        pin's own net, so a new AND there takes its               of the release's write-enable gates at both     pins in the ECO record
+        READOUT input without delay, against about 50             banks.                                          and sign-off
+        ps of hold at the fake SRAM pins.
+ER-8    The router moves wires near the new logic,      high      Only the changed nets are routed. Every other   ECO stage wiring
+        clock wires and the release's worst paths                 net is held as special wiring for the route,    report, trunk report
+        included, and the frozen clock tree check                 and the ECO stage compares every held net's     of the ECO database
+        compares cells, places and sinks, not wires.              shapes before and after and stops on a change.
 ======  ==============================================  ========  ==============================================  ======================
-

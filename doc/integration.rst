@@ -243,10 +243,11 @@ xor2       XOR2x2_ASAP7_75t_L     compare, parity
 Clusters are placed on a checkerboard of 18 um steps over the core, moved
 clear of the macros, their halos and the clock fence, and more are added
 where a cell is still beyond the step. The limit is that every standard
-cell lies within 20 um of a cluster, measured as |dx| + |dy| from the
-centre of the cell to the mean centre of the cluster's cells. The finished
-database of run clean-3 has 55 clusters (440 spare gates and 55 tie cells),
-and its farthest cell lies 18.2 um from a cluster.
+cell lies within 20 um of a cluster, measured as ``|dx| + |dy|`` from the
+centre of the cell to the mean centre of the cluster's tie cell and free
+gates, so that a cluster that a change has used up no longer counts. The
+finished database of run clean-3 has 55 clusters (440 spare gates and 55
+tie cells), and its farthest cell lies 18.2 um from a cluster.
 
 Each gated region has two spare scan flops (SDFHx1_ASAP7_75t_L) on its own
 clock, placed among the region's registers. These are the clk_core regions

@@ -368,10 +368,31 @@ on the metal and via masks alone. After scan stitching the placement stage
 adds clusters of an inverter, two buffers (one of them the hold buffer that
 hold repair uses), NAND2, NOR2, AOI21, OAI21 and XOR2 gates with a tie cell
 that holds every input low, so that every standard cell lies within 20 um
-(|dx| + |dy|) of a cluster. Each gated region of clk_core and clk_fe also
+(``|dx| + |dy|``) of a cluster. Each gated region of clk_core and clk_fe also
 gets two spare scan flops on its own clock, outside the chains, which the
 clock tree stage hangs on the region's leaves. Spare gates and tie cells are
 dont_touch. The spares are about 1% of the cells and 0.3% of the core.
+
+Metal-only change (release 1.2)
+-------------------------------
+
+Specification 1.2 is made on release 1.1's finished database on the metal
+and via masks alone. Release 1.1's RTL, testbench and flow stay as they are,
+so that ``make`` rebuilds that database, and the change is a set of patches
+in ``eco/`` (RTL and testbench) that make applies to a copy in the ECO's
+build folder. The release's synthesis script turns the patched copy into the
+ECO's reference netlist.
+
+The change needs no new register. One any-READOUT term is built from the
+five channels' READOUT decodes, which the release already holds, and it
+gates three shared terms in the cycle that grants a write: the ``WALK_STEP``
+load select ahead of its buffer, the walk table's write term ahead of the
+two banks' write-enable gates, and the response error. ``ID[7:0]`` changes
+in the two read-data bits of the ID read. The ECO stage maps these 17 gates
+onto the nearest free spares of each kind, routes only the changed nets with
+every other net held as special wiring, and stops if any held net's shapes
+differ from the release's. The base layers, fill and clock trees are frozen
+whole, which the ECO's sign-off configuration checks.
 
 Memories
 --------

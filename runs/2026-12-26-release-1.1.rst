@@ -110,7 +110,7 @@ input low. Clusters stand on an 18 um checkerboard, clear of macros, halos
 and the clock fence, with more added where a cell is still farther. Each
 gated region (seven of clk_core, five of clk_fe) has two SDFHx1 on its own
 clock, outside the chains. On the placement of run spares-place the
-farthest standard cell is 18.0 um (|dx| + |dy|) from a cluster, against a
+farthest standard cell is 18.0 um (``|dx| + |dy|``) from a cluster, against a
 bar of 20 um, and the spares add 543 cells and 56.3 um2 (placed utilization
 54.3% with them, 53.9% without).
 
