@@ -12,7 +12,10 @@ inside the block in Quadrille-HIST design plan.
 The figures in these notes come from run clean-3, the ``make signoff`` of
 release 1.1 (commit e215f34 in a clean checkout): its finished database,
 the views that ``make views`` wrote from it, and its record (Release 1.1,
-section Clean rebuild, run clean-3).
+section Clean rebuild, run clean-3). Release 1.2 changes the function on
+the metal and via masks of that database alone (section Release 1.2), so
+its pins, outline, power grid, clock trees and scan chains are those of
+release 1.1.
 
 Pins
 ----
@@ -164,7 +167,8 @@ Configuration bus
 The AHB-Lite slave takes 32-bit word accesses in a 4 KB window
 (``ahb_haddr[11:0]``). The register map is in Quadrille-HIST interface,
 section Registers. ``ID`` answers without wait states and reports
-``CHANNELS``. Every other access waits while it is passed to ``clk_core`` and
+``CHANNELS``, and its low byte tells the releases apart (0x01 for releases
+1.0 and 1.1, 0x02 for release 1.2). Every other access waits while it is passed to ``clk_core`` and
 back. ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]``
 are not read.
 
@@ -367,6 +371,26 @@ FF      0.001                       12.4
 
 The reset pins are left out of the comparison, since their 1 ns bound ignores
 clock latency and no model arc can carry it.
+
+Release 1.2
+-----------
+
+Release 1.2 implements specification 1.2 (Quadrille-HIST interface, section
+Accesses that meet). Software sees two changes:
+
+* A write to ``WALK_STEP`` or to a ``WALK_TABLE`` entry while any channel is
+  in READOUT gets ERROR and changes nothing. Driver code should write the
+  walk table and ``WALK_STEP`` between frames, or retry a refused write once
+  the channels have left READOUT (``STATE`` of each channel, or
+  FRAME_DONE). Reads are unchanged.
+* ``ID[7:0]`` reads 0x02.
+
+The change is made on spare cells and metal alone, so the LEF, the pins and
+the clock insertion of release 1.1 stand. ``make eco-views`` writes the same
+set of files as ``make views`` from the ECO's database into the ECO's build
+folder, and ``make eco-views-check`` reads them back. The netlist, SPEF,
+GDS and the Liberty models change; integration takes all four from release
+1.2 together.
 
 Estimates resting on the SRAM models
 ------------------------------------

@@ -55,20 +55,29 @@ eco-synth: $(ECO)/1_synth.v
 # ECO STAGE
 # Reads release 1.1's finished database as make builds it, and writes the
 # ECO's database, DEF, netlist, GDS, SDC and SPEF. The edit session maps the
-# change onto spares, and the route session routes the changed nets alone.
+# change onto spares, and each round routes the changed nets alone and checks
+# the result with every net ordinary. A held net that a new wire breaks a
+# rule against is routed again in the next round.
 $(ECO_STAMPS)/eco.sha256: $(BUILD)/6_final.gds FORCE
 	@mkdir -p $(ECO_STAMPS)
-	@scripts/stamp.sh $@ "DESIGN FLOORPLAN PLACEMENT" "$(TOOLS) $(shell klayout -v 2>/dev/null)" flow/metal_eco.tcl flow/metal_eco_route.tcl $(BACKEND) $(COMMON) constraints/func.sdc $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	@scripts/stamp.sh $@ "DESIGN FLOORPLAN PLACEMENT" "$(TOOLS) $(shell klayout -v 2>/dev/null)" flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_check.tcl $(BACKEND) $(COMMON) constraints/func.sdc $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 
 $(ECO)/eco.gds: $(ECO_STAMPS)/eco.sha256
 	@mkdir -p $(ECO)/logs $(ECO)/reports
-	@echo "eco layout: $(ECO)/logs/eco_edit.log, $(ECO)/logs/eco_route.log"
+	@echo "eco layout: $(ECO)/logs/eco_*.log"
 	@start=$$(date +%s); export BUILD_DIR=$(ECO) ECO_START_ODB=$(BUILD)/6_final.odb ECO_START_SPEF=$(BUILD)/6_final.spef; \
+	rm -f $(ECO)/eco_free.tcl $(ECO)/eco_keepouts.tcl $(ECO)/eco.gds; \
 	$(OPENROAD) flow/metal_eco.tcl > $(ECO)/logs/eco_edit.log 2>&1 \
 	  || { tail -25 $(ECO)/logs/eco_edit.log; echo "eco edit failed"; exit 1; }; \
-	$(OPENROAD) flow/metal_eco_route.tcl > $(ECO)/logs/eco_route.log 2>&1 \
-	  || { tail -25 $(ECO)/logs/eco_route.log; echo "eco route failed"; exit 1; }; \
-	echo "eco layout $$(( $$(date +%s) - start )) s"
+	for round in 1 2 3 4 5 6; do \
+	  $(OPENROAD) flow/metal_eco_route.tcl > $(ECO)/logs/eco_route_$$round.log 2>&1 \
+	    || { tail -25 $(ECO)/logs/eco_route_$$round.log; echo "eco route round $$round failed"; exit 1; }; \
+	  $(OPENROAD) flow/metal_eco_check.tcl > $(ECO)/logs/eco_check_$$round.log 2>&1; status=$$?; \
+	  grep '^check:\|for another round\|no marker' $(ECO)/logs/eco_check_$$round.log; \
+	  [ $$status = 3 ] || break; \
+	done; \
+	[ $$status = 0 ] || { tail -25 $(ECO)/logs/eco_check_$$round.log; echo "eco check failed"; exit 1; }; \
+	echo "eco layout $$(( $$(date +%s) - start )) s, $$round route rounds"
 
 eco-layout: $(ECO)/eco.gds
 

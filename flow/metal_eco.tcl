@@ -163,6 +163,47 @@ foreach name $endpoints {
 }
 set before_worst [list [worst_slack -max] [worst_slack -min]]
 
+# PROTECTED NETS
+# Clock nets and the nets of the release's worst setup paths are never
+# routed again, whatever the route needs
+set protected {}
+set tree_nets {}
+foreach port {clk_core clk_fe hclk scan_clk} {
+  lappend tree_nets [[$block findBTerm $port] getNet]
+}
+foreach {clock root} $clock_roots {
+  lappend tree_nets [output_net [$block findInst $root]]
+}
+foreach net $tree_nets {
+  lappend protected [$net getName]
+  set walk [tree_walk $net 1]
+  foreach inst [concat [dict get $walk buffers] [dict get $walk gates]] {
+    lappend protected [[output_net $inst] getName]
+  }
+}
+foreach net [$block getNets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isClocked]} {
+      lappend protected [$net getName]
+      break
+    }
+  }
+}
+set protected [lsort -unique $protected]
+set clock_net_count [llength $protected]
+foreach path [lrange [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] 0 19] {
+  foreach point [get_property $path points] {
+    if {$point eq "NULL"} continue
+    set pin [get_property $point pin]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && $net ne "NULL"} {
+      lappend protected [get_full_name $net]
+    }
+  }
+}
+set protected [lsort -unique $protected]
+
 # EDITS
 # A taken spare leaves its tie net, and its output drives a new net. Spares and
 # tie nets are dont_touch, which odb honours for connections, so the flag is
@@ -242,6 +283,8 @@ puts $channel [list set endpoints $endpoints]
 puts $channel [list set before_slacks $before_slacks]
 puts $channel [list set before_worst $before_worst]
 puts $channel [list set spare_lines $lines]
+puts $channel [list set protected $protected]
+puts $channel [list set clock_net_count $clock_net_count]
 close $channel
 puts [join $lines \n]
 puts [format "%d changed nets, edit session %d s" [dict size $changed_nets] [expr {[clock seconds] - $start}]]

@@ -3,11 +3,24 @@ source flow/backend.tcl
 
 # SESSION
 # The edited database of flow/metal_eco.tcl, and release 1.1's finished
-# database in a second database for the comparison of the wiring
+# database in a second database for the comparison of the wiring. Held nets
+# that the check of an earlier round found beside a new wire are routed too
+# (eco_free.tcl).
 set start [clock seconds]
 load_design $build_dir/eco_edit.odb
 source $build_dir/eco_edit.tcl
+set freed_names {}
+if {[file exists $build_dir/eco_free.tcl]} {
+  source $build_dir/eco_free.tcl
+}
+set routed_names [concat $changed_names $freed_names]
 set block [ord::get_db_block]
+foreach name $freed_names {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 set release_db [odb::dbDatabase_create]
 odb::read_db $release_db $::env(ECO_START_ODB)
 set release_block [[$release_db getChip] getBlock]
@@ -50,7 +63,7 @@ set held_wires {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {$name in $changed_names} continue
+  if {$name in $routed_names} continue
   $net clearGuides
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -76,11 +89,42 @@ foreach net [$block getNets] {
 }
 
 # ROUTING
-# Only the changed nets are left to route
+# Only the changed and freed nets are left to route. Keep-outs from the check
+# of an earlier round stand as obstructions 20 nm larger than the marker, for
+# this route only.
+set keepouts {}
+if {[file exists $build_dir/eco_keepouts.tcl]} {
+  source $build_dir/eco_keepouts.tcl
+}
+set obstructions {}
+foreach keepout $keepouts {
+  lassign $keepout layer kx0 ky0 kx1 ky1
+  lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {$kx0 - 20}] [expr {$ky0 - 20}] [expr {$kx1 + 20}] [expr {$ky1 + 20}]]
+}
 set route_log $report_dir/eco_route.log
+file delete $report_dir/eco_drc.rpt
 logged $route_log global_route -verbose
 logged $route_log detailed_route -no_pin_access -output_drc $report_dir/eco_drc.rpt -verbose 1
-set router_violations [drt::detailed_route_num_drvs]
+
+# Markers against a keep-out itself go when the keep-out does, so they are
+# counted apart
+set router_violations 0
+set keepout_violations 0
+set route_markers {}
+if {[file exists $report_dir/eco_drc.rpt]} {
+  set route_markers [regexp -all -inline -line {^\s*srcs:.*$} [log_text $report_dir/eco_drc.rpt]]
+}
+foreach sources $route_markers {
+  if {[string match *obstruction:* $sources]} {
+    incr keepout_violations
+  } else {
+    incr router_violations
+  }
+}
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 foreach net [$block getNets] {
   if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -108,7 +152,7 @@ foreach net [$block getNets] {
   if {$release_net ne "NULL"} {
     set before [wire_shapes $release_net]
   }
-  if {$name in $changed_names} {
+  if {$name in $routed_names} {
     foreach shape $before {
       dict incr layers_before [expr {[lindex $shape 0] eq "via" ? [lindex $shape 1] : [lindex $shape 0]}]
     }
@@ -123,49 +167,16 @@ if {[llength $moved_held]} {
   error "[llength $moved_held] held nets changed their wiring: [lrange $moved_held 0 9]"
 }
 
-# VIEWS
-check_placement -verbose
-write_db $build_dir/eco.odb
-write_def $build_dir/eco.def
-write_verilog -remove_cells [physical_masters] $build_dir/eco.v
-stream_gds $build_dir/eco.def $build_dir/eco.gds
-write_sdc $build_dir/eco.sdc
-
-# TIMING AFTER
-extract_for_corners $build_dir/eco.spef
-set after_slacks {}
-foreach name $endpoints {
-  set pin [get_pins $name]
-  dict set after_slacks $name [list [get_property $pin slack_max] [get_property $pin slack_min]]
-}
-set after_worst [list [worst_slack -max] [worst_slack -min]]
-
-# REPORT
-set clock_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
-    incr clock_nets
-  }
-}
-set report [list "spares taken" {*}$spare_lines ""]
-lappend report [format "nets rerouted %d, router violations %d, held nets with changed wiring %d of %d (clock nets among them %d)" \
-  [llength $changed_names] $router_violations [llength $moved_held] [dict size $held_wires] $clock_nets]
-lappend report [format "%-8s %8s %8s" layer before after]
-foreach layer [lsort -dictionary [lsort -unique [concat [dict keys $layers_before] [dict keys $layers_after]]]] {
-  lappend report [format "%-8s %8d %8d" $layer \
-    [expr {[dict exists $layers_before $layer] ? [dict get $layers_before $layer] : 0}] \
-    [expr {[dict exists $layers_after $layer] ? [dict get $layers_after $layer] : 0}]]
-}
-lappend report ""
-lappend report [format "%-46s %12s %12s %12s %12s" endpoint setup_before setup_after hold_before hold_after]
-foreach name $endpoints {
-  lassign [dict get $before_slacks $name] setup_before hold_before
-  lassign [dict get $after_slacks $name] setup_after hold_after
-  lappend report [format "%-46s %12.1f %12.1f %12.1f %12.1f" $name $setup_before $setup_after $hold_before $hold_after]
-}
-lappend report [format "%-46s %12.1f %12.1f %12.1f %12.1f" "design worst" \
-  [lindex $before_worst 0] [lindex $after_worst 0] [lindex $before_worst 1] [lindex $after_worst 1]]
-lappend report [format "seconds %d" [expr {[clock seconds] - $start}]]
-write_report eco.rpt [join $report \n]
-puts [join $report \n]
-write_path_report eco_paths.rpt
+# HAND-OVER TO THE CHECK
+write_db $build_dir/eco_routed.odb
+set channel [open $build_dir/eco_round.tcl w]
+puts $channel "# written by flow/metal_eco_route.tcl for flow/metal_eco_check.tcl"
+puts $channel [list set routed_names $routed_names]
+puts $channel [list set router_violations $router_violations]
+puts $channel [list set keepout_violations $keepout_violations]
+puts $channel [list set held_count [dict size $held_wires]]
+puts $channel [list set layers_before $layers_before]
+puts $channel [list set layers_after $layers_after]
+close $channel
+puts [format "%d nets routed (%d freed), router violations %d (%d more against keep-outs), %d held nets unchanged, route session %d s" \
+  [llength $routed_names] [llength $freed_names] $router_violations $keepout_violations [dict size $held_wires] [expr {[clock seconds] - $start}]]
