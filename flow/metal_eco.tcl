@@ -178,7 +178,10 @@ foreach net $tree_nets {
   lappend protected [$net getName]
   set walk [tree_walk $net 1]
   foreach inst [concat [dict get $walk buffers] [dict get $walk gates]] {
-    lappend protected [[output_net $inst] getName]
+    set output [output_net $inst]
+    if {$output ne "NULL"} {
+      lappend protected [$output getName]
+    }
   }
 }
 foreach net [$block getNets] {
