@@ -160,7 +160,7 @@ puts "spare clusters marked [dict size $spare_places]"
 set taken 0
 if {[info exists ::env(PICTURE_TAKEN)]} {
   foreach inst [$block getInsts] {
-    if {![regexp "^${spare_prefix}_cluster\\d+_" [$inst getName]]} continue
+    if {![regexp "^${spare_prefix}_cluster\\d+_" [$inst getName]] || [string match *_tie [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         set box [$inst getBBox]
