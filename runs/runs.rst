@@ -40,4 +40,8 @@ clean-2            8e2a99c    signoff  +11.3    0        +5.7    0          0   
 balance-a          1d96b61+   grt      +10.7    0        +15.0   0          --      --      release 1.1 (clock balance)
 clean-3            e215f34    signoff  +10.8    0        +6.6    0          0       6,410   release 1.1
 eco-3              e215f34    eco      +10.8    0        +3.9    0          0       --      release 1.1 (ECO stage check)
+eco-e3             49d3452+   signoff  +11.2    0        +7.0    0          3       6,410   release 1.2 (ECO on clean-3)
+eco-e4             bf4a6df+   eco      +25.6    0        +13.6   0          --      --      release 1.2 (route rounds)
+clean-4            20e800c    signoff  +10.8    0        +6.6    0          0       6,410   release 1.2 (release 1.1 rebuilt)
+eco-1.2            9e64750    signoff  +11.2    0        +7.0    0          0       6,410   release 1.2
 =================  =========  =======  =======  =======  ======  =========  ======  ======  ============================

@@ -17,3 +17,21 @@ quadrille_hist,setup_slack_ns,0.01082
 quadrille_hist,synth_cells,44203
 quadrille_hist,timed_endpoints,30476
 quadrille_hist,wire_length_um,332552
+quadrille_hist_eco,bench_channel_events_per_fe_cycle,1
+quadrille_hist_eco,bench_idle_end_ns,10381.4
+quadrille_hist_eco,bench_idle_start_ns,1981.41
+quadrille_hist_eco,bench_load_end_ns,18783.6
+quadrille_hist_eco,bench_load_start_ns,10381.4
+quadrille_hist_eco,cell_area_um2,6410.43
+quadrille_hist_eco,core_area_um2,17146.1
+quadrille_hist_eco,die_area_um2,18923.7
+quadrille_hist_eco,excepted_endpoints,770
+quadrille_hist_eco,exceptions,17
+quadrille_hist_eco,hold_slack_ns,0.007033
+quadrille_hist_eco,max_delays_ns,1
+quadrille_hist_eco,period_ns,1
+quadrille_hist_eco,power_mw,85.122
+quadrille_hist_eco,setup_slack_ns,0.01118
+quadrille_hist_eco,synth_cells,44299
+quadrille_hist_eco,timed_endpoints,30476
+quadrille_hist_eco,wire_length_um,332947

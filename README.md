@@ -10,45 +10,57 @@ The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with a
 regionally gated clock trunk, from hand-written SystemVerilog through our own
 Yosys and OpenROAD scripts.
 
-![Routed layout of run clean-3, standard cells coloured by design region](runs/layout.png)
+![Routed layout of run eco-1.2 (release 1.2), standard cells coloured by design region, spares taken marked](runs/layout.png)
 
-The picture shows run clean-3's routed layout with routing and power straps
-hidden. Standard cells are coloured by the design region that connectivity
-assigns them to (channels 0 to 4 in green, yellow, cyan, magenta and orange,
-peak, walk and readout in red, the AXI output in pink, the AHB registers in
-brown, clock and reset control in lime, clock-tree cells grey). The labelled
-boxes are the 14 SRAMs (ten histogram banks, two walk tables, two return
-queue banks), and the small box at the bottom centre is the clock fence. A
-cross marks each spare-cell cluster and a circle each spare flop.
+The picture shows the routed layout of release 1.2 (run eco-1.2) with
+routing and power straps hidden. Standard cells are coloured by the design
+region that connectivity assigns them to (channels 0 to 4 in green, yellow,
+cyan, magenta and orange, peak, walk and readout in red, the AXI output in
+pink, the AHB registers in brown, clock and reset control in lime,
+clock-tree cells grey). The labelled boxes are the 14 SRAMs (ten histogram
+banks, two walk tables, two return queue banks), and the small box at the
+bottom centre is the clock fence. A cross marks each spare-cell cluster, a
+circle each spare flop, and a red x each spare that release 1.2 takes.
 
-The block is signed off on run clean-3, and release 1.1 is that run's
-database. `make signoff` in a clean checkout of commit e215f34 (build/ an
-empty link under /var/cache, twelve threads) built every stage to GDS and
-gave `SIGNOFF PASS quadrille_hist: 28 passed`, with every one of the
-project's own checks passing. `signoff run signoff/quadrille_hist.toml
---record` on that database gave SIGNOFF PASS and wrote `runs/signoff.csv`,
-and `--release` gave SIGNOFF PASS (28 checks). The table gives each target
-against run clean-3's figures.
+The block is signed off on release 1.2, run eco-1.2. Release 1.1's database
+was rebuilt from an empty build folder (run clean-4: `make finish` in a
+clean clone of commit 20e800c, whose stage inputs are those of e215f34) and
+came out identical to run clean-3's (netlist and DEF). On it, the release
+half of `make signoff` (at commit cb734e5) gave `SIGNOFF PASS
+quadrille_hist: 28 passed` with every own check passing. The ECO part at
+commit 9e64750 (`make eco-layout`, then the sign-off command and the own
+checks of `make eco-signoff` side by side) gave SIGNOFF PASS for
+`quadrille_hist_eco` once the level had its row in `runs/signoff.csv`: the
+first run failed only its record check for want of that row, `--record`
+wrote it, and `--release` gave `SIGNOFF PASS quadrille_hist_eco: 29
+passed`. Every own check on the ECO database passed. For the release
+configuration, `--release` gave SIGNOFF PASS (28 checks) and `--record`
+SIGNOFF PASS (27 checks), with figures equal to those recorded for release
+1.1. The table gives each target against run eco-1.2's figures. The clock
+figures are those of release 1.1, whose trees the ECO holds.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, both modes | >= 0 ps (aim +10) | +10.8 ps (func; shift +6,041 ps) (sign-off, extracted) | clean-3 |
-| hold at SS and FF, both modes | >= 0 ps (aim +5 at FF) | +6.6 ps (func and shift, FF) (sign-off, extracted) | clean-3 |
-| clock skew per domain, SRAM pins included | 80 ps | clk_core 50.5, clk_fe 28.0, hclk 10.3 ps (SS); 34.2 / 21.8 / 6.7 ps at FF | clean-3, trunk report |
-| `scan_clk` skew in shift mode, every sink | 80 ps (aim 70) | 50.5 ps at SS, 40.2 at TT, 34.9 at FF over 6,791 sinks (release 1.0: 187.9 ps at SS); sign-off's clock skew 46.9 ps | clean-3, trunk report |
-| insertion delay, gates included | 350 ps | clk_core 283.2, clk_fe 290.8, hclk 146.6 ps (SS); `scan_clk` 321.9 ps | clean-3, trunk report |
-| regional gates below the root | 2 buffer levels | 1 for every gate (54.5 to 59.6 ps from its root at SS) | clean-3, trunk report |
-| clock-tree pin slew | 60 ps at TT | 43.3 ps worst over 9,739 tree pins; sign-off's clock pins 36.2 ps | clean-3, trunk report and sign-off |
-| idle standard-cell power against sustained load | 15% | 11.37% (TT, extracted, routed netlist) | clean-3, idle ratio |
-| SLVT share of cells | 35% | 9.6% (4,400 of 45,773 cells) | clean-3, final checks |
-| static IR drop per rail | 3% | 0.91% VDD, 0.87% VSS (estimate: SRAMs at their stated power) | clean-3, sign-off |
-| events taken per channel and clk_fe cycle | 1.0 | 1.0 | clean-3, sign-off bench |
-| utilization of the 3:2 outline | 54% (final check 57%) | 54.3% placed (53.9% without spares), 56.7% finished (56.4% without spares) | clean-3, placement report and final checks |
-| spare cells | about 1%, a cluster within 20 um | 543 cells (1.2%) in 55 clusters and 24 spare flops, farthest cell 18.2 um | clean-3, spare report |
-| die area of the outline | 19,000 um2 | 18,924 um2 (168.5 x 112.3 um) | clean-3, sign-off |
-| cells | about 50,000 | 45,773 placed and routed (44,203 synthesized, 543 spare) | clean-3 |
+| setup at SS, 5% OCV, both modes | >= 0 ps (aim +10) | +11.2 ps (func; shift +5,914 ps) (sign-off, extracted); release 1.1 +10.8 | eco-1.2 |
+| hold at SS and FF, both modes | >= 0 ps (aim +5 at FF) | +7.0 ps (func and shift, FF) (sign-off, extracted); release 1.1 +6.6 | eco-1.2 |
+| setup and hold through the changed logic | aim +10 / +5 ps | +190.9 ps setup (WALK_STEP bits), +37.4 ps hold at FF (walk-table write enable, both modes) | eco-1.2, ECO stage report and table-pin probe |
+| clock skew per domain, SRAM pins included | 80 ps | clk_core 50.5, clk_fe 28.0, hclk 10.3 ps (SS); 34.2 / 21.8 / 6.8 ps at FF | eco-1.2, trunk report |
+| `scan_clk` skew in shift mode, every sink | 80 ps (aim 70) | 50.5 ps at SS, 40.2 at TT, 34.9 at FF over 6,791 sinks; sign-off's clock skew 46.9 ps | eco-1.2, trunk report |
+| insertion delay, gates included | 350 ps | clk_core 283.2, clk_fe 290.8, hclk 146.6 ps (SS); `scan_clk` 321.9 ps | eco-1.2, trunk report |
+| regional gates below the root | 2 buffer levels | 1 for every gate (54.5 to 59.6 ps from its root at SS) | eco-1.2, trunk report |
+| clock-tree pin slew | 60 ps at TT | 43.3 ps worst over 9,739 tree pins; sign-off's clock pins 36.2 ps | eco-1.2, trunk report and sign-off |
+| idle standard-cell power against sustained load | 15% | 11.36% (TT, extracted, routed netlist, patched testbench) | eco-1.2, idle ratio |
+| SLVT share of cells | 35% | 9.6% (4,400 of 45,773 cells) | eco-1.2, final checks |
+| static IR drop per rail | 3% | 0.91% (estimate: SRAMs at their stated power) | eco-1.2, sign-off |
+| events taken per channel and clk_fe cycle | 1.0 | 1.0 | eco-1.2, sign-off bench |
+| utilization of the 3:2 outline | 54% (final check 57%) | 56.7% finished (56.4% without spares) | eco-1.2, final checks |
+| spare cells | about 1%, a cluster within 20 um | 543 cells in 55 clusters and 24 spare flops; release 1.2 takes 17 gates from 9 clusters, farthest cell 18.2 um from a cluster with free gates | eco-1.2, spare report |
+| metal-only change | 0 cells added, moved, removed, resized | 0 / 0 / 0 / 0; 41 nets rerouted; base layers, clock tree, ports, pins, pin order and outline frozen | eco-1.2, sign-off frozen and goals |
+| die area of the outline | 19,000 um2 | 18,924 um2 (168.5 x 112.3 um) | eco-1.2, sign-off |
+| cells | about 50,000 | 45,773 placed and routed (44,203 synthesized for release 1.1, 44,299 for the ECO's reference netlist) | eco-1.2 |
 
-Runs and their commits are in `runs/runs.rst`. Release 1.1's changes and
+Runs and their commits are in `runs/runs.rst`. Release 1.2's change and its
+runs are in `runs/2026-12-26-release-1.2.rst`; release 1.1's changes and
 their runs are in `runs/2026-12-26-release-1.1.rst`, with the trunk report
 and spare report of run clean-3. The closure of release 1.0 is in
 `runs/2026-12-25-closure.rst`.
@@ -65,12 +77,20 @@ finish to GDS; the clock trunk's skew, insertion, gate levels and pin slew,
 the `scan_clk` domain in shift mode included; timing, slew, port buffers,
 equivalence, crossings, DRC, LVS, power and IR drop at sign-off; utilization
 inside the final check; the spare cells and their report; the hand-off views
-and their read-back.
+and their read-back. For release 1.2: specification 1.2 with its tests
+(the locked run fails on release 1.1's RTL and passes on the patched one),
+mutants and coverage of the patched RTL, the metal-only ECO with 0 cells
+added, moved, removed or resized, every unchanged net's wiring kept, and its
+own sign-off configuration with every own check.
 
 Open:
 
-- Setup keeps +10.8 ps, above the +10 ps aimed at, against +23.6 ps in
-  release 1.0.
+- Setup keeps +11.2 ps in release 1.2 (+10.8 ps in release 1.1), above the
+  +10 ps aimed at, against +23.6 ps in release 1.0.
+- Release 1.2 was built in two steps in one build folder (run clean-4 at
+  20e800c, then the ECO at 9e64750), not by one `make signoff` from an
+  empty folder at 9e64750. The stage inputs are the same, and run clean-4's
+  database is identical to run clean-3's.
 - The `scan_clk` legs are aligned at SS. The FF figures are read, not aimed
   at.
 - One control mutant survives (the estimator's stage-2 marker reset to 1).
@@ -88,6 +108,59 @@ Open:
 - The late-trim step of the clock balance computes a domain span that it
   never reads. It sits in an input of the signed-off routing stage and is
   left until that stage next changes.
+- The router does not check corner spacing at the corners of fixed shapes,
+  which the ECO's held wiring is. The ECO stage therefore checks each
+  route in a session of its own and steers the next round away with
+  keep-outs. The router's own count includes markers against those
+  keep-outs (2 in run eco-1.2), which go with them, and sign-off's routing
+  and DRC checks judge the result.
+- The ECO's check counts only markers between a routed and a held net.
+  Markers on routed nets alone are left to sign-off's routing check,
+  because the edge of the checked box gives such markers too.
+- The spare report's rule that a used-up cluster no longer counts has no
+  bad case of its own: the case files name their rule, and this rule
+  fails as the distance rule, whose case moves the clusters instead.
+- CI took 34.8 minutes in its last run (2fec089), with the ECO stage and
+  three sign-off runs beside it, against the 20 minutes aimed at.
+
+## Release 1.2
+
+Release 1.2 implements specification 1.2 (Quadrille-HIST interface): a
+write to `WALK_STEP` or to a `WALK_TABLE` entry while any channel is in
+READOUT gets ERROR and changes nothing, decided in the cycle that grants it,
+and `ID[7:0]` reads 0x02. It is a metal-only change of release 1.1's
+finished database. rtl/, tb/ and the flow stay those of release 1.1, so that
+`make` rebuilds that database, and the change is the patches in `eco/`
+(RTL and testbench), which make applies to a copy in
+`build/quadrille_hist_eco/src`. The ECO stage (`flow/metal_eco.tcl`,
+`flow/metal_eco_route.tcl`, `flow/metal_eco_check.tcl`) maps the 17 gates
+of the change onto spare cells and routes only the changed nets, and
+`signoff/quadrille_hist_eco.toml` signs it off against release 1.1's
+database with every cell frozen.
+
+Release 1.2 is the layout of run eco-1.2: the ECO stage of commit 9e64750
+on release 1.1's database as run clean-4 rebuilt it (a clean clone of
+20e800c, whose stage inputs are those of e215f34 and of 9e64750). It is
+tagged `v1.2` on the commit that records it; the commits after 9e64750
+change only records and documents. Its sign-off configuration is
+`signoff/quadrille_hist_eco.toml`, and `make eco-views` in a build of that
+commit writes what integration receives (`doc/integration.rst`, section
+Release 1.2). The release was built in two steps in one clean build folder
+rather than by one `make signoff` from an empty folder at 9e64750, since
+that takes about four and a half hours; the stages that `make signoff`
+would have rebuilt have the same inputs and gave an identical database.
+
+## Rebuilding the releases
+
+A fresh clone may not carry the tags, so each release is named by commit
+as well. Each builds from a clean checkout with `build/` an empty link
+under /var/cache.
+
+| release | built by | tag (commit) | command |
+|---|---|---|---|
+| 1.2 | 9e64750 | `v1.2` (the commit that records run eco-1.2) | `make signoff` (release 1.1's stages, then the ECO) |
+| 1.1 | e215f34 | `v1.1` (51cb803) | `make signoff`; `make finish` at 9e64750 builds the same database |
+| 1.0 | f14dfe4 | `v1.0` (c189dd5) | `FLOW_THREADS=8 make signoff`, since its Makefile pins no thread count |
 
 ## Release 1.1
 
@@ -105,11 +178,11 @@ the first clean rebuild of the release, is tagged `v1.1-rc1`.
 ## Release 1.0
 
 Release 1.0 is the layout of run clean-1, built by commit f14dfe4 and
-tagged `v1.0` (commit c189dd5). It is rebuilt from the tag in a clean
-checkout with the thread count it was built with, which its Makefile does
-not pin:
+tagged `v1.0` (commit c189dd5). It is rebuilt from commit f14dfe4 (or the
+tag) in a clean checkout with the thread count it was built with, which its
+Makefile does not pin:
 
-    git checkout v1.0
+    git checkout f14dfe4
     mkdir -p /var/cache/quadrille/build-1.0 && ln -s /var/cache/quadrille/build-1.0 build
     FLOW_THREADS=8 make signoff
 
@@ -142,12 +215,21 @@ the clock tree and routing repeat exactly only at a fixed count.
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make flow-ci` | placement plus the floorplan, constraint, scan shift and spare checks |
 | `make finish` | clock tree (with the scan chains ordered by clock leaf), clock balance, routing and finish to GDS |
-| `make eco` | the ECO stage on the finished database, for violations that the stages leave (not needed by runs clean-1 to clean-3) |
+| `make eco` | the timing ECO stage on the finished database, for violations that the stages leave (not needed by runs clean-1 to clean-4) |
 | `make views` | the hand-off views: GDS, netlists, SPEF, both SDCs at the clock ports, LEF and a Liberty model per corner (SS, TT, FF) |
 | `make views-check` | the views read back as a macro, with their port timing held against the flat netlist |
 | `make trunk-report` | the trunk report at SS, TT and FF in both modes, the `scan_clk` domain in shift mode included |
 | `make spare-report` | spare cells by kind, region and clock leaf, cluster places and the farthest cell, on the latest stage database |
 | `make picture` | the layout picture of the finished database |
-| `make signoff` | every stage to GDS, then the sign-off command and the project's own checks (trunk report, idle ratio, SLVT share and utilization, spare report, scan shift simulation, testbench with the four-state check, views and their read-back) |
+| `make eco-sources` | the release's rtl/, tb/ and model/ with the patches in `eco/` applied, in `build/quadrille_hist_eco/src`, and the ECO configuration's design file |
+| `make eco-test` | the patched testbench's runs, the four-state check and the bad cases on the patched RTL |
+| `make eco-synth` | the ECO's reference netlist: the release's synthesis script on the patched RTL |
+| `make eco-layout` | the ECO stage on the finished database of release 1.1: the change on spare cells, then rounds of routing the changed nets with every other net held, each checked for design rules |
+| `make eco-signoff` | the ECO configuration's sign-off and the project's own checks on the ECO database |
+| `make eco-picture` | the layout picture of the ECO database with the spares taken marked |
+| `make signoff` | every stage to GDS, then the sign-off command and the project's own checks (trunk report, idle ratio, SLVT share and utilization, spare report, scan shift simulation, testbench with the four-state check, views and their read-back), then `make eco-signoff` |
 
-The test command is `make test`.
+The test command is `make test`. CI (`.ci/run`) also builds the patched
+sources and runs the ECO configuration's lock, design and bench checks. The
+ECO configuration's mutants and coverage run in `make signoff` only, to keep
+CI near its 20 minutes.
