@@ -181,9 +181,21 @@ nets of the nine clusters whose gates left them.
 Timing through the changed logic
 --------------------------------
 
+Sign-off's setup report of run eco-1.2 (func, SS, extracted, propagated
+clocks) keeps release 1.1's worst paths at its head: offset_channel[0] to
+``u_ahb_regs.response_data[6]`` at +11.2 ps, then the divider from the peak
+finder's job register at +18.1 and +25.1 ps. Neither passes through the
+changed logic. The report opens with the paths from
+``u_ahb_regs.response_error`` to the ``ahb_hrdata`` bits, among which
+``ahb_hrdata[1]`` and ``ahb_hrdata[0]``, the bits that the ID change feeds,
+are the nearest at +348.7 and +388.1 ps.
+
 The ECO stage's report (both corners loaded, worst over SS and FF, ps; run
 eco-1.2), before on release 1.1's extracted database and after on the ECO's
-own extraction:
+own extraction. The stage sessions read the SDC before they mark the clock
+trees as built, so these slacks are on ideal clocks: they compare the logic
+and wires through the change, while the sign-off figures above and the
+table-pin probe below are on the propagated trees.
 
 ::
 

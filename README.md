@@ -120,6 +120,13 @@ Open:
 - The spare report's rule that a used-up cluster no longer counts has no
   bad case of its own: the case files name their rule, and this rule
   fails as the distance rule, whose case moves the clusters instead.
+- The ECO stage's sessions read the SDC before they mark the clock trees as
+  built, so its before-and-after slacks through the change are on ideal
+  clocks, and the release's 20 worst setup paths that it protects from a
+  second route were chosen on ideal clocks too. Sign-off and the table-pin
+  probe time the change on the propagated trees (record of release 1.2).
+  The stage is left as it built the release, since the fix changes its
+  inputs.
 - CI took 34.8 minutes in its last run (2fec089), with the ECO stage and
   three sign-off runs beside it, against the 20 minutes aimed at.
 
