@@ -127,8 +127,8 @@ Open:
   probe time the change on the propagated trees (record of release 1.2).
   The stage is left as it built the release, since the fix changes its
   inputs.
-- CI took 34.8 minutes in its last run (2fec089), with the ECO stage and
-  three sign-off runs beside it, against the 20 minutes aimed at.
+- CI took 25.8 minutes in its last run (commit 5a2297a, with other runs
+  beside it), against the 20 minutes aimed at.
 
 ## Release 1.2
 
