@@ -111,21 +111,8 @@ eco-spare-report: $(ECO)/eco.gds
 eco-scan-sim: $(ECO)/eco.gds
 	scripts/scan_shift_sim $(ECO)/eco.v --chains $(BUILD)/5_scan_chains.txt --lib $(BUILD)/lib
 
-eco-views: export BUILD_DIR := $(ECO)
 eco-views: $(ECO)/eco.gds
-	@rm -rf $(ECO)/views
-	@mkdir -p $(ECO)/logs $(ECO)/views
-	@for corner in $(VIEW_CORNERS); do \
-	  for step in func shift model; do \
-	    log=$(ECO)/logs/views_$${step}_$$corner.log; \
-	    VIEWS_ODB=$(ECO)/eco.odb VIEWS_SPEF=$(ECO)/eco.spef VIEWS_CORNER=$$corner VIEWS_STEP=$$step \
-	      $(OPENROAD) flow/views.tcl > $$log 2>&1 || { tail -5 $$log; echo "views $$step $$corner failed"; exit 1; }; \
-	  done; \
-	done
-	cp $(ECO)/eco.gds $(ECO)/views/$(DESIGN).gds
-	cp $(ECO)/eco.v $(ECO)/views/$(DESIGN).v
-	cp $(ECO)/eco.spef $(ECO)/views/$(DESIGN).spef
-	@ls $(ECO)/views
+	$(call write_views,$(ECO),$(ECO)/eco,$(ECO)/logs)
 
 eco-views-check: $(ECO)/eco.gds
 	$(call eco_check,views_check,,scripts/views_check.tcl)

@@ -3,27 +3,31 @@
 # port budgets at the clock ports, then the timing model from the functional
 # SDC. The abstract and the netlist with physical cells come with SS. The
 # folder is emptied first, so a failed run leaves no view of an older one.
-VIEWS = $(BUILD)/views
 VIEW_CORNERS = SS TT FF
 
 .PHONY: views views-check views-check-bad
 
-views: $(BUILD)/6_final.gds
-	@rm -rf $(VIEWS)
-	@mkdir -p $(LOGS) $(VIEWS)
+# Views of a layout: build folder, layout files without their extension, log folder
+define write_views
+	@rm -rf $(1)/views
+	@mkdir -p $(3) $(1)/views
 	@start=$$(date +%s); \
 	for corner in $(VIEW_CORNERS); do \
 	  for step in func shift model; do \
-	    log=$(LOGS)/views_$${step}_$$corner.log; \
-	    VIEWS_CORNER=$$corner VIEWS_STEP=$$step $(OPENROAD) flow/views.tcl > $$log 2>&1 \
-	      || { tail -5 $$log; echo "views $$step $$corner failed"; exit 1; }; \
+	    log=$(3)/views_$${step}_$$corner.log; \
+	    BUILD_DIR=$(1) VIEWS_ODB=$(2).odb VIEWS_SPEF=$(2).spef VIEWS_CORNER=$$corner VIEWS_STEP=$$step \
+	      $(OPENROAD) flow/views.tcl > $$log 2>&1 || { tail -5 $$log; echo "views $$step $$corner failed"; exit 1; }; \
 	  done; \
 	done; \
 	echo "views $$(( $$(date +%s) - start )) s"
-	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(BUILD)/6_final.spef $(VIEWS)/$(DESIGN).spef
-	@ls $(VIEWS)
+	cp $(2).gds $(1)/views/$(DESIGN).gds
+	cp $(2).v $(1)/views/$(DESIGN).v
+	cp $(2).spef $(1)/views/$(DESIGN).spef
+	@ls $(1)/views
+endef
+
+views: $(BUILD)/6_final.gds
+	$(call write_views,$(BUILD),$(BUILD)/6_final,$(LOGS))
 
 # READ-BACK
 # The LEF and each corner's Liberty model stand in for the block inside a
