@@ -9,7 +9,9 @@ those of release 1.1, the change is the patches in ``eco/``, and the ECO
 stage maps it onto spare cells. This record covers the tests of the new
 function, the runs that decided the ECO stage (eco-e3 and eco-e4, on run
 clean-3's database), the rebuild of release 1.1 that the release starts
-from (run clean-4) and the ECO on it (run eco-1.2).
+from (run clean-4), the ECO on it (run eco-1.2), and run clean-5, one
+``make signoff`` in a clean checkout that built and signed off both
+releases.
 
 Tests first
 -----------
@@ -287,6 +289,66 @@ utilization 56.7%), spare report (17 used spares listed, farthest cell
 18.19 um from a cluster with free gates), scan shift (1,024 of 1,024
 samples), views and their read-back.
 
+Clean-checkout build (run clean-5)
+----------------------------------
+
+Run clean-5 is one ``make signoff`` in a clean clone of commit c6d1fad,
+with build/ an empty link under /var/cache and the Makefile's twelve
+threads. It built release 1.1 to GDS, signed it off with every own check,
+then ran the ECO stage on that database and signed the ECO off with every
+own check, as the target does. Stage times (s):
+
+=====================  ======
+stage                  time
+=====================  ======
+synthesis              167
+floorplan, grid        86
+placement              341
+clock tree             499
+routing                4,957
+finish                 150
+ECO layout (3 rounds)  1,317
+=====================  ======
+
+The whole target took 15,733 s (4 h 22 min, 22:33 to 02:55 UTC). The
+release's layout was done after 6,150 s, its sign-off run and own checks
+took about an hour, the ECO's synthesis and layout 25 minutes, and its
+sign-off run and own checks 70 minutes. Beside the target, at most two
+sign-off runs at once, ``--release`` and then ``--record`` ran on each
+configuration, each in its own output folder, and CI's script ran once in
+another clean clone.
+
+The release database is identical to runs clean-3 and clean-4 (``cmp`` on
+the finished netlist, the DEF the same without its header), and the ECO's
+database to run eco-1.2's (netlist and DEF), with the same three rounds,
+the same 14 keep-outs and net303 freed in the second round. The figures
+of both levels therefore equal those recorded for runs clean-3 and
+eco-1.2, and the record check held them within its 2%.
+
+The target's verdicts, then those beside it::
+
+    SIGNOFF PASS quadrille_hist: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS quadrille_hist_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS quadrille_hist: 28 passed; ...                          (--release)
+    SIGNOFF PASS quadrille_hist: 27 passed; not applicable: ..., record  (--record)
+    SIGNOFF PASS quadrille_hist_eco: 29 passed; ...                      (--release)
+    SIGNOFF PASS quadrille_hist_eco: 28 passed; not applicable: ..., record  (--record)
+
+Both ``--record`` runs left runs/signoff.csv as committed. The lock check is
+not applicable in a clone that stands alone, and ``signoff lock`` in the
+working checkout gave LOCK PASS. Every own check passed on both
+databases and ``make signoff`` ended with status 0: the testbench (fourteen
+runs on release 1.1's RTL, fifteen with the locked run on the patched RTL,
+the four-state check and the bad cases), the trunk reports (six sessions
+each, figures as run clean-3's), idle ratio (11.37% and 11.36%), final
+checks (SLVT 9.6%, utilization 56.7%), spare reports (17 spares used on the
+ECO database, farthest cell 18.19 um from a cluster with free gates), scan
+shift (1,024 of 1,024 samples on both netlists), and the views with their
+read-back. The ECO stage's report of slacks through the changed logic is
+the same as run eco-1.2's, and the layout picture of the ECO database
+came out byte for byte as committed. The table-pin hold probe was not run
+again, since the database is the same as run eco-1.2's.
+
 Runs
 ----
 
@@ -302,4 +364,7 @@ clean-4    ``make finish`` in a clean clone of 20e800c, then the      database i
            release half of ``make signoff`` at cb734e5                DEF); SIGNOFF PASS (28), every own check
 eco-1.2    ``make eco-signoff``'s parts on clean-4 at 9e64750         SIGNOFF PASS (28) after --record; every own
                                                                       check; 41 nets rerouted, 0 cells changed
+clean-5    ``make signoff`` in a clean clone of c6d1fad: release      both levels SIGNOFF PASS (28 and 29), every
+           1.1 to GDS and its sign-off, then the ECO and its          own check; databases equal to clean-3 and
+           sign-off                                                   eco-1.2; --record and --release PASS
 =========  =========================================================  =========================================

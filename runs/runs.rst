@@ -44,4 +44,6 @@ eco-e3             49d3452+   signoff  +11.2    0        +7.0    0          3   
 eco-e4             bf4a6df+   eco      +25.6    0        +13.6   0          --      --      release 1.2 (route rounds)
 clean-4            20e800c    signoff  +10.8    0        +6.6    0          0       6,410   release 1.2 (release 1.1 rebuilt)
 eco-1.2            9e64750    signoff  +11.2    0        +7.0    0          0       6,410   release 1.2
+clean-5            c6d1fad    signoff  +10.8    0        +6.6    0          0       6,410   release 1.2 (make signoff)
+clean-5-eco        c6d1fad    signoff  +11.2    0        +7.0    0          0       6,410   release 1.2 (make signoff)
 =================  =========  =======  =======  =======  ======  =========  ======  ======  ============================

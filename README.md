@@ -10,9 +10,9 @@ The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with a
 regionally gated clock trunk, from hand-written SystemVerilog through our own
 Yosys and OpenROAD scripts.
 
-![Routed layout of run eco-1.2 (release 1.2), standard cells coloured by design region, spares taken marked](runs/layout.png)
+![Routed layout of run clean-5 (release 1.2), standard cells coloured by design region, spares taken marked](runs/layout.png)
 
-The picture shows the routed layout of release 1.2 (run eco-1.2) with
+The picture shows the routed layout of release 1.2 (run clean-5) with
 routing and power straps hidden. Standard cells are coloured by the design
 region that connectivity assigns them to (channels 0 to 4 in green, yellow,
 cyan, magenta and orange, peak, walk and readout in red, the AXI output in
@@ -22,42 +22,36 @@ banks, two walk tables, two return queue banks), and the small box at the
 bottom centre is the clock fence. A cross marks each spare-cell cluster, a
 circle each spare flop, and a red x each spare that release 1.2 takes.
 
-The block is signed off on release 1.2, run eco-1.2. Release 1.1's database
-was rebuilt from an empty build folder (run clean-4: `make finish` in a
-clean clone of commit 20e800c, whose stage inputs are those of e215f34) and
-came out identical to run clean-3's (netlist and DEF). On it, the release
-half of `make signoff` (at commit cb734e5) gave `SIGNOFF PASS
-quadrille_hist: 28 passed` with every own check passing. The ECO part at
-commit 9e64750 (`make eco-layout`, then the sign-off command and the own
-checks of `make eco-signoff` side by side) gave SIGNOFF PASS for
-`quadrille_hist_eco` once the level had its row in `runs/signoff.csv`: the
-first run failed only its record check for want of that row, `--record`
-wrote it, and `--release` gave `SIGNOFF PASS quadrille_hist_eco: 29
-passed`. Every own check on the ECO database passed. For the release
-configuration, `--release` gave SIGNOFF PASS (28 checks) and `--record`
-SIGNOFF PASS (27 checks), with figures equal to those recorded for release
-1.1. The table gives each target against run eco-1.2's figures. The clock
-figures are those of release 1.1, whose trees the ECO holds.
+The block is signed off on release 1.2, run clean-5: one `make signoff` in
+a clean clone of commit c6d1fad, from an empty build folder on twelve
+threads. It built release 1.1 to GDS and gave `SIGNOFF PASS quadrille_hist:
+28 passed` with every own check passing, then ran the ECO stage on that
+database and gave `SIGNOFF PASS quadrille_hist_eco: 29 passed` with every
+own check on the ECO database passing. `--release` and `--record` then
+passed on both configurations. Release 1.1's database came out identical
+to runs clean-3 and clean-4, and the ECO's to run eco-1.2. The table gives
+each target against run clean-5's figures. The clock figures are those of
+release 1.1, whose trees the ECO holds.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, both modes | >= 0 ps (aim +10) | +11.2 ps (func; shift +5,914 ps) (sign-off, extracted); release 1.1 +10.8 | eco-1.2 |
-| hold at SS and FF, both modes | >= 0 ps (aim +5 at FF) | +7.0 ps (func and shift, FF) (sign-off, extracted); release 1.1 +6.6 | eco-1.2 |
-| setup and hold through the changed logic | aim +10 / +5 ps | +190.9 ps setup (WALK_STEP bits), +37.4 ps hold at FF (walk-table write enable, both modes) | eco-1.2, ECO stage report and table-pin probe |
-| clock skew per domain, SRAM pins included | 80 ps | clk_core 50.5, clk_fe 28.0, hclk 10.3 ps (SS); 34.2 / 21.8 / 6.8 ps at FF | eco-1.2, trunk report |
-| `scan_clk` skew in shift mode, every sink | 80 ps (aim 70) | 50.5 ps at SS, 40.2 at TT, 34.9 at FF over 6,791 sinks; sign-off's clock skew 46.9 ps | eco-1.2, trunk report |
-| insertion delay, gates included | 350 ps | clk_core 283.2, clk_fe 290.8, hclk 146.6 ps (SS); `scan_clk` 321.9 ps | eco-1.2, trunk report |
-| regional gates below the root | 2 buffer levels | 1 for every gate (54.5 to 59.6 ps from its root at SS) | eco-1.2, trunk report |
-| clock-tree pin slew | 60 ps at TT | 43.3 ps worst over 9,739 tree pins; sign-off's clock pins 36.2 ps | eco-1.2, trunk report and sign-off |
-| idle standard-cell power against sustained load | 15% | 11.36% (TT, extracted, routed netlist, patched testbench) | eco-1.2, idle ratio |
-| SLVT share of cells | 35% | 9.6% (4,400 of 45,773 cells) | eco-1.2, final checks |
-| static IR drop per rail | 3% | 0.91% (estimate: SRAMs at their stated power) | eco-1.2, sign-off |
-| events taken per channel and clk_fe cycle | 1.0 | 1.0 | eco-1.2, sign-off bench |
-| utilization of the 3:2 outline | 54% (final check 57%) | 56.7% finished (56.4% without spares) | eco-1.2, final checks |
-| spare cells | about 1%, a cluster within 20 um | 543 cells in 55 clusters and 24 spare flops; release 1.2 takes 17 gates from 9 clusters, farthest cell 18.2 um from a cluster with free gates | eco-1.2, spare report |
-| metal-only change | 0 cells added, moved, removed, resized | 0 / 0 / 0 / 0; 41 nets rerouted; base layers, clock tree, ports, pins, pin order and outline frozen | eco-1.2, sign-off frozen and goals |
-| die area of the outline | 19,000 um2 | 18,924 um2 (168.5 x 112.3 um) | eco-1.2, sign-off |
-| cells | about 50,000 | 45,773 placed and routed (44,203 synthesized for release 1.1, 44,299 for the ECO's reference netlist) | eco-1.2 |
+| setup at SS, 5% OCV, both modes | >= 0 ps (aim +10) | +11.2 ps (func; shift +5,914 ps) (sign-off, extracted); release 1.1 +10.8 | clean-5 |
+| hold at SS and FF, both modes | >= 0 ps (aim +5 at FF) | +7.0 ps (func and shift, FF) (sign-off, extracted); release 1.1 +6.6 | clean-5 |
+| setup and hold through the changed logic | aim +10 / +5 ps | +190.9 ps setup (WALK_STEP bits), +37.4 ps hold at FF (walk-table write enable, both modes) | clean-5, ECO stage report; table-pin probe on run eco-1.2, whose database is the same |
+| clock skew per domain, SRAM pins included | 80 ps | clk_core 50.5, clk_fe 28.0, hclk 10.3 ps (SS); 34.2 / 21.8 / 6.8 ps at FF | clean-5, trunk report |
+| `scan_clk` skew in shift mode, every sink | 80 ps (aim 70) | 50.5 ps at SS, 40.2 at TT, 34.9 at FF over 6,791 sinks; sign-off's clock skew 46.9 ps | clean-5, trunk report |
+| insertion delay, gates included | 350 ps | clk_core 283.2, clk_fe 290.8, hclk 146.6 ps (SS); `scan_clk` 321.9 ps | clean-5, trunk report |
+| regional gates below the root | 2 buffer levels | 1 for every gate (54.5 to 59.6 ps from its root at SS) | clean-5, trunk report |
+| clock-tree pin slew | 60 ps at TT | 43.3 ps worst over 9,739 tree pins; sign-off's clock pins 36.2 ps | clean-5, trunk report and sign-off |
+| idle standard-cell power against sustained load | 15% | 11.36% (TT, extracted, routed netlist, patched testbench) | clean-5, idle ratio |
+| SLVT share of cells | 35% | 9.6% (4,400 of 45,773 cells) | clean-5, final checks |
+| static IR drop per rail | 3% | 0.91% (estimate: SRAMs at their stated power) | clean-5, sign-off |
+| events taken per channel and clk_fe cycle | 1.0 | 1.0 | clean-5, sign-off bench |
+| utilization of the 3:2 outline | 54% (final check 57%) | 56.7% finished (56.4% without spares) | clean-5, final checks |
+| spare cells | about 1%, a cluster within 20 um | 543 cells in 55 clusters and 24 spare flops; release 1.2 takes 17 gates from 9 clusters, farthest cell 18.2 um from a cluster with free gates | clean-5, spare report |
+| metal-only change | 0 cells added, moved, removed, resized | 0 / 0 / 0 / 0; 41 nets rerouted; base layers, clock tree, ports, pins, pin order and outline frozen | clean-5, sign-off frozen and goals |
+| die area of the outline | 19,000 um2 | 18,924 um2 (168.5 x 112.3 um) | clean-5, sign-off |
+| cells | about 50,000 | 45,773 placed and routed (44,203 synthesized for release 1.1, 44,299 for the ECO's reference netlist) | clean-5 |
 
 Runs and their commits are in `runs/runs.rst`. Release 1.2's change and its
 runs are in `runs/2026-12-26-release-1.2.rst`; release 1.1's changes and
@@ -87,10 +81,6 @@ Open:
 
 - Setup keeps +11.2 ps in release 1.2 (+10.8 ps in release 1.1), above the
   +10 ps aimed at, against +23.6 ps in release 1.0.
-- Release 1.2 was built in two steps in one build folder (run clean-4 at
-  20e800c, then the ECO at 9e64750), not by one `make signoff` from an
-  empty folder at 9e64750. The stage inputs are the same, and run clean-4's
-  database is identical to run clean-3's.
 - The `scan_clk` legs are aligned at SS. The FF figures are read, not aimed
   at.
 - One control mutant survives (the estimator's stage-2 marker reset to 1).
@@ -112,8 +102,8 @@ Open:
   which the ECO's held wiring is. The ECO stage therefore checks each
   route in a session of its own and steers the next round away with
   keep-outs. The router's own count includes markers against those
-  keep-outs (2 in run eco-1.2), which go with them, and sign-off's routing
-  and DRC checks judge the result.
+  keep-outs (2 in runs eco-1.2 and clean-5), which go with them, and
+  sign-off's routing and DRC checks judge the result.
 - The ECO's check counts only markers between a routed and a held net.
   Markers on routed nets alone are left to sign-off's routing check,
   because the edge of the checked box gives such markers too.
@@ -127,8 +117,6 @@ Open:
   probe time the change on the propagated trees (record of release 1.2).
   The stage is left as it built the release, since the fix changes its
   inputs.
-- CI took 25.8 minutes in its last run (commit 5a2297a, with other runs
-  beside it), against the 20 minutes aimed at.
 
 ## Release 1.2
 
@@ -145,17 +133,13 @@ of the change onto spare cells and routes only the changed nets, and
 `signoff/quadrille_hist_eco.toml` signs it off against release 1.1's
 database with every cell frozen.
 
-Release 1.2 is the layout of run eco-1.2: the ECO stage of commit 9e64750
-on release 1.1's database as run clean-4 rebuilt it (a clean clone of
-20e800c, whose stage inputs are those of e215f34 and of 9e64750). It is
-tagged `v1.2` on the commit that records it; the commits after 9e64750
-change only records and documents. Its sign-off configuration is
+Release 1.2 is the layout of run clean-5, built with release 1.1 by one
+`make signoff` in a clean clone of commit c6d1fad, and tagged `v1.2` on the
+commit that records it. The commits after c6d1fad change only records,
+documents and the CI script. Its sign-off configuration is
 `signoff/quadrille_hist_eco.toml`, and `make eco-views` in a build of that
 commit writes what integration receives (`doc/integration.rst`, section
-Release 1.2). The release was built in two steps in one clean build folder
-rather than by one `make signoff` from an empty folder at 9e64750, since
-that takes about four and a half hours; the stages that `make signoff`
-would have rebuilt have the same inputs and gave an identical database.
+Release 1.2).
 
 ## Rebuilding the releases
 
@@ -165,8 +149,8 @@ under /var/cache.
 
 | release | built by | tag (commit) | command |
 |---|---|---|---|
-| 1.2 | 9e64750 | `v1.2` (the commit that records run eco-1.2) | `make signoff` (release 1.1's stages, then the ECO) |
-| 1.1 | e215f34 | `v1.1` (51cb803) | `make signoff`; `make finish` at 9e64750 builds the same database |
+| 1.2 | c6d1fad | `v1.2` (the commit that records run clean-5) | `make signoff` (release 1.1's stages, then the ECO) |
+| 1.1 | e215f34 | `v1.1` (51cb803) | `make signoff`; `make finish` at c6d1fad builds the same database (run clean-5) |
 | 1.0 | f14dfe4 | `v1.0` (c189dd5) | `FLOW_THREADS=8 make signoff`, since its Makefile pins no thread count |
 
 ## Release 1.1
@@ -222,7 +206,7 @@ the clock tree and routing repeat exactly only at a fixed count.
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make flow-ci` | placement plus the floorplan, constraint, scan shift and spare checks |
 | `make finish` | clock tree (with the scan chains ordered by clock leaf), clock balance, routing and finish to GDS |
-| `make eco` | the timing ECO stage on the finished database, for violations that the stages leave (not needed by runs clean-1 to clean-4) |
+| `make eco` | the timing ECO stage on the finished database, for violations that the stages leave (not needed by runs clean-1 to clean-5) |
 | `make views` | the hand-off views: GDS, netlists, SPEF, both SDCs at the clock ports, LEF and a Liberty model per corner (SS, TT, FF) |
 | `make views-check` | the views read back as a macro, with their port timing held against the flat netlist |
 | `make trunk-report` | the trunk report at SS, TT and FF in both modes, the `scan_clk` domain in shift mode included |
@@ -239,4 +223,6 @@ the clock tree and routing repeat exactly only at a fixed count.
 The test command is `make test`. CI (`.ci/run`) also builds the patched
 sources and runs the ECO configuration's lock, design and bench checks. The
 ECO configuration's mutants and coverage run in `make signoff` only, to keep
-CI near its 20 minutes.
+CI near its 20 minutes. The flow through placement runs beside the tests
+and the sign-off front ends. From a clean clone with an empty HOME, the
+script of commit 341732c took 19.0 minutes with run clean-5 beside it.
