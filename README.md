@@ -225,4 +225,5 @@ sources and runs the ECO configuration's lock, design and bench checks. The
 ECO configuration's mutants and coverage run in `make signoff` only, to keep
 CI near its 20 minutes. The flow through placement runs beside the tests
 and the sign-off front ends. From a clean clone with an empty HOME, the
-script of commit 341732c took 19.0 minutes with run clean-5 beside it.
+script took 15.1 minutes alone (commit d3453fc) and 19.0 minutes with run
+clean-5 beside it (commit 341732c).
