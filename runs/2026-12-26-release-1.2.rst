@@ -311,16 +311,17 @@ ECO layout (3 rounds)  1,317
 =====================  ======
 
 The whole target took 15,733 s (4 h 22 min, 22:33 to 02:55 UTC). The
-release's layout was done after 6,150 s, its sign-off run and own checks
+release's layout was done after about 6,200 s, its sign-off run and own checks
 took about an hour, the ECO's synthesis and layout 25 minutes, and its
 sign-off run and own checks 70 minutes. Beside the target, at most two
 sign-off runs at once, ``--release`` and then ``--record`` ran on each
 configuration, each in its own output folder, and CI's script ran once in
 another clean clone.
 
-The release database is identical to runs clean-3 and clean-4 (``cmp`` on
-the finished netlist, the DEF the same without its header), and the ECO's
-database to run eco-1.2's (netlist and DEF), with the same three rounds,
+The release database is identical to run clean-4's (``cmp`` on the
+finished netlist, the DEF the same without its header), which was
+identical to clean-3's, and the ECO's database to run eco-1.2's (netlist
+and DEF), with the same three rounds,
 the same 14 keep-outs and net303 freed in the second round. The figures
 of both levels therefore equal those recorded for runs clean-3 and
 eco-1.2, and the record check held them within its 2%.
