@@ -165,14 +165,11 @@ FORCE:
 include flow/backend.mk
 include flow/views.mk
 include flow/checks.mk
-include flow/eco.mk
 
 # SIGN-OFF
 # Every stage to GDS, then the sign-off command and the project's own checks
-# on the final layout, and the hand-off views with their read-back. The ECO
-# of release 1.2 follows on that layout, with its own sign-off and checks.
-# Each one runs even when an earlier one fails, so that a single run lists
-# every miss.
+# on the final layout, and the hand-off views with their read-back. Each one
+# runs even when an earlier one fails, so that a single run lists every miss.
 .PHONY: signoff
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
@@ -184,5 +181,4 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory spare-report || status=1; \
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD)/6_final.v CHAINS=$(BUILD)/5_scan_chains.txt || status=1; \
 	{ $(MAKE) --no-print-directory views && $(MAKE) --no-print-directory views-check; } || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

@@ -59,16 +59,18 @@ module ahb_regs #(
   output logic [6:0]                 table_index,
   output logic [27:0]                table_write_data,
   input  logic                       table_grant,
+  output logic                       table_locked,         // a channel is in READOUT
   input  logic                       table_read_valid,
   input  logic [27:0]                table_read_data
 );
 
   localparam int CHANNEL_BITS = $clog2(CHANNELS);
 
-  localparam logic [31:0] ID_VALUE = {16'h5148, 8'(CHANNELS), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h5148, 8'(CHANNELS), 8'h02};
 
-  localparam logic [2:0] STATE_IDLE  = 3'd1;
-  localparam logic [2:0] STATE_ARMED = 3'd2;
+  localparam logic [2:0] STATE_IDLE    = 3'd1;
+  localparam logic [2:0] STATE_ARMED   = 3'd2;
+  localparam logic [2:0] STATE_READOUT = 3'd4;
 
   // channel register offsets, in words
   localparam logic [3:0] REG_CONTROL      = 4'd0;
@@ -287,6 +289,16 @@ module ahb_regs #(
   assign selected_idle    = selected_state == STATE_IDLE;
   assign selected_offsets = walk_offsets[48*channel +: 48];
 
+  // WALK_STEP and the walk table are locked while a frame is read out
+  logic any_readout;
+
+  always_comb begin
+    any_readout = 1'b0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      if (channel_state[n] == STATE_READOUT) any_readout = 1'b1;
+    end
+  end
+
   logic        execute_error;
   logic [31:0] execute_data;
   logic        config_write;
@@ -366,6 +378,7 @@ module ahb_regs #(
   assign table_write      = write;
   assign table_index      = address[6:0];
   assign table_write_data = write_data[27:0];
+  assign table_locked     = any_readout;
 
   // handshake and response
   always_ff @(posedge clk_core_readout) begin
@@ -409,6 +422,11 @@ module ahb_regs #(
           end
         end
       endcase
+
+      // WALK_STEP and table writes are refused in the cycle that grants them
+      if (write && any_readout && ((executing && global_access && !status_access) || table_grant)) begin
+        response_error <= 1'b1;
+      end
     end
   end
 
@@ -452,7 +470,7 @@ module ahb_regs #(
   always_ff @(posedge clk_core_readout) begin
     if (core_reset) begin
       walk_step <= '0;
-    end else if (executing && global_access && !status_access && write) begin
+    end else if (executing && global_access && !status_access && write && !any_readout) begin
       walk_step <= write_data[7:0];
     end
   end

@@ -268,6 +268,7 @@ module quadrille_hist #(
   logic [CHANNELS*48-1:0]    walk_offsets;
   logic                      table_request;
   logic                      table_write;
+  logic                      table_locked;
   logic [6:0]                table_index;
   logic [27:0]               table_write_data;
   logic                      table_grant;
@@ -297,6 +298,7 @@ module quadrille_hist #(
     .walk_offsets      (walk_offsets),
     .table_request     (table_request),
     .table_write       (table_write),
+    .table_locked      (table_locked),
     .table_index       (table_index),
     .table_write_data  (table_write_data),
     .table_grant       (table_grant),
@@ -386,6 +388,7 @@ module quadrille_hist #(
     .table_index        (table_index),
     .table_write_data   (table_write_data),
     .table_grant        (table_grant),
+    .table_locked       (table_locked),
     .table_read_valid   (table_read_valid),
     .table_read_data    (table_read_data)
   );

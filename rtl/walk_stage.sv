@@ -23,6 +23,7 @@ module walk_stage #(
 
   input  logic                   table_request,
   input  logic                   table_write,
+  input  logic                   table_locked,
   input  logic [6:0]             table_index,
   input  logic [27:0]            table_write_data,
   output logic                   table_grant,
@@ -149,11 +150,15 @@ module walk_stage #(
   logic [27:0] bank1_data;
   logic        table_read_pending;
   logic        table_read_bank;
+  logic        table_write_granted;
 
   assign entry_index = mean_tot3[9:3];
   assign fraction    = mean_tot3[2:0];
   assign lookup      = state == TIME && class_index == 2'd3;
   assign table_grant = table_request && !lookup;
+
+  // A write granted while the table is locked is refused and leaves it unchanged.
+  assign table_write_granted = table_grant && table_write && !table_locked;
 
   assign bank0_address = lookup ? entry_index[6:1] + 6'(entry_index[0]) : table_index[6:1];
   assign bank1_address = lookup ? entry_index[6:1] : table_index[6:1];
@@ -161,7 +166,7 @@ module walk_stage #(
   walk_table_ram table_bank0 (
     .clk          (clk),
     .enable       (lookup || (table_request && !table_index[0])),
-    .write_enable (table_grant && table_write && !table_index[0]),
+    .write_enable (table_write_granted && !table_index[0]),
     .address      (bank0_address),
     .write_data   (table_write_data),
     .read_data    (bank0_data)
@@ -170,7 +175,7 @@ module walk_stage #(
   walk_table_ram table_bank1 (
     .clk          (clk),
     .enable       (lookup || (table_request && table_index[0])),
-    .write_enable (table_grant && table_write && table_index[0]),
+    .write_enable (table_write_granted && table_index[0]),
     .address      (bank1_address),
     .write_data   (table_write_data),
     .read_data    (bank1_data)

@@ -75,3 +75,7 @@ min = 1.0
 [[goal]]
 figure = "die_area_um2"         # outline at RTL freeze: 3:2, sized for 54% utilization of the scan-swapped netlist
 max = 19000
+
+[[goal]]
+figure = "power_mw"             # release 1.3: at TT over the workload window, 6% below release 1.2's 85.1 mW (run clean-5)
+max = 80.0

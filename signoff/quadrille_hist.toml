@@ -15,8 +15,11 @@ gds = "$build/6_final.gds"
 # The gating run checks the clock gates through monitors bound into the ICG cells, which the main
 # bench leaves out because it never reaches inside the block. The back-pressure run at a 7 ns hclk
 # puts a one-core-cycle wait of a table access across an hclk edge, which the 4:1 ratio never does.
+# The locked run sweeps WALK_STEP and walk-table writes across a channel's entry into READOUT and
+# its exit, on the bus case's configuration. Its 8 ns clk_fe puts the entry about eight core
+# cycles after the earliest write.
 [[extra_bench]]
 top = "quadrille_hist_tb"
 files = ["tb/quadrille_hist_tb.sv", "tb/quadrille_hist_gates.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=gating", "+test=backpressure +bus_period_ps=7000"]
+plusargs = ["+test=gating", "+test=backpressure +bus_period_ps=7000", "+test=locked +case=bus +fe_period_ps=8000"]

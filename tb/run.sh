@@ -38,6 +38,7 @@ done <<'RUNS'
 +test=workload
 +test=gating
 +test=backpressure +bus_period_ps=7000
++test=locked +case=bus +fe_period_ps=8000
 RUNS
 
 # FOUR-STATE CHECK

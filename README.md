@@ -33,6 +33,13 @@ to runs clean-3 and clean-4, and the ECO's to run eco-1.2. The table gives
 each target against run clean-5's figures. The clock figures are those of
 release 1.1, whose trees the ECO holds.
 
+Release 1.3, a full-layer spin that lowers the power, is in progress on
+this branch and is not signed off. Release 1.2 remains the signed-off
+release. Specification 1.2 is now part of `rtl/`, the testbench is that of
+specification 1.2, and sign-off's limits add a goal of at most 80.0 mW at TT
+over the workload window (`power_mw`), which release 1.2 misses at 85.1 mW.
+That goal stands in `tb/pending` until a release 1.3 run meets it.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | setup at SS, 5% OCV, both modes | >= 0 ps (aim +10) | +11.2 ps (func; shift +5,914 ps) (sign-off, extracted); release 1.1 +10.8 | clean-5 |
@@ -52,6 +59,7 @@ release 1.1, whose trees the ECO holds.
 | metal-only change | 0 cells added, moved, removed, resized | 0 / 0 / 0 / 0; 41 nets rerouted; base layers, clock tree, ports, pins, pin order and outline frozen | clean-5, sign-off frozen and goals |
 | die area of the outline | 19,000 um2 | 18,924 um2 (168.5 x 112.3 um) | clean-5, sign-off |
 | cells | about 50,000 | 45,773 placed and routed (44,203 synthesized for release 1.1, 44,299 for the ECO's reference netlist) | clean-5 |
+| power at TT over the workload window (release 1.3 goal) | 80.0 mW (aim 76.6) | 85.1 mW (55.7 in the histogram banks' own Liberty, 16.6 at the SRAMs' stated power, 12.8 in standard cells) | clean-5, sign-off and power table |
 
 Runs and their commits are in `runs/runs.rst`. Release 1.2's change and its
 runs are in `runs/2026-12-26-release-1.2.rst`; release 1.1's changes and
@@ -124,28 +132,32 @@ Release 1.2 implements specification 1.2 (Quadrille-HIST interface): a
 write to `WALK_STEP` or to a `WALK_TABLE` entry while any channel is in
 READOUT gets ERROR and changes nothing, decided in the cycle that grants it,
 and `ID[7:0]` reads 0x02. It is a metal-only change of release 1.1's
-finished database. rtl/, tb/ and the flow stay those of release 1.1, so that
-`make` rebuilds that database, and the change is the patches in `eco/`
-(RTL and testbench), which make applies to a copy in
-`build/quadrille_hist_eco/src`. The ECO stage (`flow/metal_eco.tcl`,
-`flow/metal_eco_route.tcl`, `flow/metal_eco_check.tcl`) maps the 17 gates
-of the change onto spare cells and routes only the changed nets, and
+finished database. At commit c6d1fad, rtl/, tb/ and the flow are those of
+release 1.1, so that `make` rebuilds that database, and the change is the
+patches in `eco/` (RTL and testbench), which make applies to a copy in
+`build/quadrille_hist_eco/src`. That commit's ECO stage maps the 17 gates
+of the change onto spare cells and routes only the changed nets, and its
 `signoff/quadrille_hist_eco.toml` signs it off against release 1.1's
-database with every cell frozen.
+database with every cell frozen. These files left the main branch with
+release 1.3, which builds specification 1.2 from `rtl/`.
 
 Release 1.2 is the layout of run clean-5, built with release 1.1 by one
 `make signoff` in a clean clone of commit c6d1fad, and tagged `v1.2` on the
-commit that records it. The commits after c6d1fad change only records,
-documents and the CI script. Its sign-off configuration is
-`signoff/quadrille_hist_eco.toml`, and `make eco-views` in a build of that
-commit writes what integration receives (`doc/integration.rst`, section
-Release 1.2).
+commit that records it. The commits after c6d1fad and up to that tag change
+only records, documents and the CI script. `make eco-views` in a build of
+that commit writes what integration receives (`doc/integration.rst`,
+section Release 1.2).
 
 ## Rebuilding the releases
 
 A fresh clone may not carry the tags, so each release is named by commit
 as well. Each builds from a clean checkout with `build/` an empty link
-under /var/cache.
+under /var/cache, and each was judged against the limits and testbench
+committed with it. Rebuilt beside the limits of release 1.3, an earlier
+commit's lock check fails, because its testbench and limits differ from
+release 1.3's (release 1.1's testbench expects `ID[7:0]` 0x01, and no
+earlier limits hold the power goal), and with release 1.3's limits copied
+in, its power goal fails (85.1 mW in release 1.2). Its other checks stand.
 
 | release | built by | tag (commit) | command |
 |---|---|---|---|
@@ -202,7 +214,7 @@ the clock tree and routing repeat exactly only at a fixed count.
 
 | command | does |
 |---|---|
-| `make test` | the testbench's fourteen runs on the RTL, the four-state check and the bad cases of both |
+| `make test` | the testbench's fifteen runs on the RTL, the four-state check and the bad cases of both |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make flow-ci` | placement plus the floorplan, constraint, scan shift and spare checks |
 | `make finish` | clock tree (with the scan chains ordered by clock leaf), clock balance, routing and finish to GDS |
@@ -212,18 +224,10 @@ the clock tree and routing repeat exactly only at a fixed count.
 | `make trunk-report` | the trunk report at SS, TT and FF in both modes, the `scan_clk` domain in shift mode included |
 | `make spare-report` | spare cells by kind, region and clock leaf, cluster places and the farthest cell, on the latest stage database |
 | `make picture` | the layout picture of the finished database |
-| `make eco-sources` | the release's rtl/, tb/ and model/ with the patches in `eco/` applied, in `build/quadrille_hist_eco/src`, and the ECO configuration's design file |
-| `make eco-test` | the patched testbench's runs, the four-state check and the bad cases on the patched RTL |
-| `make eco-synth` | the ECO's reference netlist: the release's synthesis script on the patched RTL |
-| `make eco-layout` | the ECO stage on the finished database of release 1.1: the change on spare cells, then rounds of routing the changed nets with every other net held, each checked for design rules |
-| `make eco-signoff` | the ECO configuration's sign-off and the project's own checks on the ECO database |
-| `make eco-picture` | the layout picture of the ECO database with the spares taken marked |
-| `make signoff` | every stage to GDS, then the sign-off command and the project's own checks (trunk report, idle ratio, SLVT share and utilization, spare report, scan shift simulation, testbench with the four-state check, views and their read-back), then `make eco-signoff` |
+| `make signoff` | every stage to GDS, then the sign-off command and the project's own checks (trunk report, idle ratio, SLVT share and utilization, spare report, scan shift simulation, testbench with the four-state check, views and their read-back) |
 
-The test command is `make test`. CI (`.ci/run`) also builds the patched
-sources and runs the ECO configuration's lock, design and bench checks. The
-ECO configuration's mutants and coverage run in `make signoff` only, to keep
-CI near its 20 minutes. The flow through placement runs beside the tests
-and the sign-off front ends. From a clean clone with an empty HOME, the
+The test command is `make test`. CI (`.ci/run`) runs it with sign-off's
+lock, design, bench, mutant and coverage checks, and the flow through
+placement beside them, then the early sign-off on the placed database. From a clean clone with an empty HOME, the
 script took 15.1 minutes alone (commit d3453fc) and 19.0 minutes with run
 clean-5 beside it (commit 341732c).
