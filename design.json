@@ -2,6 +2,7 @@
   "top": "quadrille_hist",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/leaf_clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_sync.sv",

@@ -3,9 +3,10 @@ Quadrille-HIST design review
 
 Each row is a fault shown by working a concrete case through the design:
 DR rows from the review of the plan before design work, SR rows from the
-second review of the revised design, RR rows from the review of release 1.0
-and ER rows from the reviews of the functional ECO, first planned on release
-1.0 and made on release 1.1's spares as release 1.2. The fix is in
+second review of the revised design, RR rows from the review of release 1.0,
+ER rows from the reviews of the functional ECO, first planned on release
+1.0 and made on release 1.1's spares as release 1.2, and PR rows from the
+reviews of the power recovery of release 1.3. The fix is in
 Quadrille-HIST design plan unless the row gives a reason for none. A run named ``test=NAME`` is a run of
 the top-level testbench, and the other runs are flow or sign-off reports.
 
@@ -129,4 +130,53 @@ ER-8    The router moves wires near the new logic,      high      Only the chang
         clock wires and the release's worst paths                 net is held as special wiring for the route,    report, trunk report
         included, and the frozen clock tree check                 and the ECO stage compares every held net's     of the ECO database
         compares cells, places and sinks, not wires.              shapes before and after and stops on a change.
+PR-1    Synthesis forms a leaf gate with its SE pin     high      Every leaf gate is an instance of the           check-floorplan rule
+        tied to 0, and the scan step connects SE on               ``leaf_clock_gate`` wrapper with its test       gate_enable and its
+        flops only. In shift mode the bank behind it              enable on ``scan_en``, as the regional gates    bad case, leaf-gate
+        gets a ``scan_clk`` edge only when its                    have, and no gate is formed by synthesis. The   monitor in shift
+        functional enable happens to be 1, so chains              floorplan and scan check fails on a clock gate
+        through it lose bits. Equivalence holds                   whose SE pin is not driven from the
+        ``scan_en`` at 0 and does not see it.                     ``scan_en`` port through buffers.
+PR-2    The locked gate monitor binds to every ICGx2    high      Leaf gates are ICGx1 cells. ICG cells are on    test=gating on RTL and
+        and the gating run expects ``CHANNELS`` + 2               the flow's don't-use list, so no repair step    netlists, leaf-gate
+        clk_core gates, so a leaf gate of that cell               resizes one. The leaf gates have their own      monitor runs
+        fails the gating run in RTL, mutants and gate             monitor.
+        simulation.
+PR-3    ``scan_clk``'s latest sink is at 321.9 ps at    high      A leaf gate hangs at the leaf level, where an   trunk report insertion
+        SS, and an ICG of 35 to 50 ps with a leaf                 ungated macro's buffer hangs, and drives a      at SS, both modes
+        buffer below the regional trees puts it near              buffer at its macro pin. The plan gives the
+        375 ps against the 350 ps limit.                          insertion budget stage by stage.
+PR-4    Run over the whole design, synthesis gates the  high      Leaf gates stand only inside the clk_core       trunk report leaf-gate
+        AHB request registers at the hclk root, and               channel regions. The trunk report judges an     table and its bad case
+        the trunk report fails hclk for a gate that               ICG inside a region as a leaf gate and fails
+        the plan does not place.                                  one on hclk, an ungated branch or a root.
+PR-5    ``make signoff`` at release 1.2's commit        medium    None in the flow. Each release is judged        README, rebuilding the
+        compares its testbench and limits with the                against the limits committed with it, and the   releases
+        release 1.3 lock, so its lock check fails, and            README says that an earlier commit rebuilt
+        with that lock copied in the power goal fails             beside the release 1.3 lock fails the lock
+        at 85.1 mW.                                               check while its other checks stand.
+PR-6    The plan puts about 63 mW of release 1.2's      high      The histogram banks' port clocks are gated per  power table of release
+        85.1 mW in standard cells, but the power table            port by leaf gates opened by the port's         1.2, sign-off power of
+        gives 12.8 mW there. The ten histogram banks              enable. Measures on registers are sized from    release 1.3
+        take 55.7 mW in their own Liberty, 1.345 pJ on            the table.
+        every ``rclk`` and ``wclk`` edge whether or
+        not the port is enabled, at each edge of the
+        channel's clock while it is armed. Measures on
+        register banks would have to save 5.1 mW of
+        the 12.8 mW.
+PR-7    The plan times the leaf gate and its pin        medium    The clock tree stage places each leaf gate      trunk report
+        buffer at a 20 ps input slew with no wire. At             beside its pin buffer. The budget takes the     insertion, skew and
+        the 40 ps that the tree allows they take 64               Liberty at a 40 ps input slew (pin at 267 ps    pin slew at SS and TT
+        ps, and an ICGx1 more than about 10 um from               in func, 306 ps in shift), and the cycle 3 and
+        its buffer breaks the 50 ps slew bar, whose               read-bus paths take the later pin.
+        only repair adds a stage and puts the pin past
+        the domain's latest sink.
+PR-8    The power table counts each bank twice, once    low       None. The goal bounds sign-off's power figure,  sign-off power
+        in its Liberty and once at its stated power,              which adds each macro's stated power to its
+        so the baseline is 15 mW high.                            Liberty power, and the table follows that
+                                                                  figure.
+PR-9    Measures on register banks lower the standard   low       The idle ratio is measured again after each     idle ratio of each
+        cells' power under load more than their idle              measure, and a measure that breaks it is        release 1.3 run
+        power, so a 15% idle ratio that held in                   dropped.
+        release 1.2 can fail.
 ======  ==============================================  ========  ==============================================  ======================

@@ -376,23 +376,118 @@ dont_touch. The spares are about 1% of the cells and 0.3% of the core.
 Metal-only change (release 1.2)
 -------------------------------
 
-Specification 1.2 is made on release 1.1's finished database on the metal
-and via masks alone. Release 1.1's RTL, testbench and flow stay as they are,
-so that ``make`` rebuilds that database, and the change is a set of patches
-in ``eco/`` (RTL and testbench) that make applies to a copy in the ECO's
-build folder. The release's synthesis script turns the patched copy into the
-ECO's reference netlist.
+Specification 1.2 was first made on release 1.1's finished database on the
+metal and via masks alone, as patches to a copy of the RTL and testbench and
+an ECO stage that mapped the 17 gates of the change onto the nearest spare
+cells. That release is built from its own commit (README, rebuilding the
+releases). From release 1.3 on, specification 1.2 is part of ``rtl/`` and
+the testbench.
 
-The change needs no new register. One any-READOUT term is built from the
-five channels' READOUT decodes, which the release already holds, and it
-gates three shared terms in the cycle that grants a write: the ``WALK_STEP``
-load select ahead of its buffer, the walk table's write term ahead of the
-two banks' write-enable gates, and the response error. ``ID[7:0]`` changes
-in the two read-data bits of the ID read. The ECO stage maps these 17 gates
-onto the nearest free spares of each kind, routes only the changed nets with
-every other net held as special wiring, and stops if any held net's shapes
-differ from the release's. The base layers, fill and clock trees are frozen
-whole, which the ECO's sign-off configuration checks.
+Power recovery (release 1.3)
+----------------------------
+
+Release 1.3 is a full-layer spin of the same function, outline and targets
+that lowers the power on the testbench's workload window. The goal is at
+most 80.0 mW at TT, and we aim at 76.6 mW, 10% below release 1.2.
+
+Release 1.2 takes 85.1 mW at TT over the workload window (sign-off power,
+run clean-5). The power table of its finished database splits it as below.
+Nearly two thirds is the clock energy of the ten histogram banks: their
+Liberty charges 1.345 pJ on every ``rclk`` and ``wclk`` edge whether or not
+the port is enabled, and each bank's two ports are clocked on every edge of
+its channel's gated clock, which runs for the whole armed frame.
+
+=====================================================  ========
+group (release 1.2, TT, workload window)               mW
+=====================================================  ========
+histogram banks, Liberty (clock energy and leakage)    55.7
+SRAMs at their stated power (1.5 and 0.4 mW each)      16.6
+clock network (buffers, root muxes, gates)             5.3
+flops                                                  3.9
+combinational cells                                    3.6
+total                                                  85.1
+=====================================================  ========
+
+Standard cells thus take 12.8 mW in all. Leaf gates on register banks and
+data gating can only save part of that, while the goal asks for 5.1 mW, so
+the measure goes to the banks' port clocks.
+
+Port clock gates
+~~~~~~~~~~~~~~~~
+
+Each histogram bank's read and write clocks are gated apart by leaf gates in
+the bank's wrapper: the read gate opens for the edge that captures a read
+(``ren_in``) and the write gate for the edge that writes (``wen_in``). The
+enables are the macro's own enable pins, so every access gets its edge and
+the macro sees no edge without one. An access of the accumulator, of the
+clear sequencer or of the peak finder's read-and-clear is therefore clocked
+exactly as before. In a workload cycle a port is enabled in about one cycle
+out of four, so the banks' clock energy falls by about three quarters. With
+``scan_en`` high both gates pass every edge, as the regional gates do.
+
+A leaf gate is an ICGx1 cell in the ``leaf_clock_gate`` wrapper, below the
+channel's regional gate and inside its region. It never replaces or joins
+the regional gates, which are ICGx2 cells, and ICG cells are on the flow's
+don't-use list, so no repair step resizes one. The trunk report lists leaf
+gates by region and fails one that stands outside a region.
+
+The enable of a leaf gate is the port enable that the macro captures on the
+same edge. It must meet the gate's setup at the gate's clock pin, which
+lands about 60 ps before the macro pin, so the enable path loses that much
+against the path to the macro's own enable pin. The later macro pin gives
+back about 25 ps to the paths that start at the banks' read data (cycle 3
+and the peak finder's read bus) and asks as much more hold at the banks'
+input pins.
+
+Leaf gates in the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An SRAM clock pin loads 25 fF. An ICGx1 would take about 130 ps to drive it
+at SS, so each leaf gate drives a BUFx12f at its macro pin. The gate hangs
+where the bank's own buffer hung in release 1.2, on the net above the
+nearest leaf buffer of its region. The gate and its buffer drive one pin
+each instead of a buffer driving both, and the pin lands about 25 ps later
+than in release 1.2, near the region's latest leaves.
+
+Insertion budget to the far channel's bank pins, at SS, from release 1.2's
+stage delays (run clean-5, channel 3) with the leaf gate and pin buffer
+taken from the SS Liberty at a 40 ps input slew. The gate is placed beside
+its pin buffer, since its slew passes the 50 ps bar beyond about 10 um of
+wire.
+
+===============================================  ========  ========
+stage                                            func      shift
+===============================================  ========  ========
+``scan_clk`` port buffer and planned leg         0         45 ps
+root mux                                         30 ps     24 ps
+trunk (root buffer and wire to the gate)         28 ps     28 ps
+regional gate                                    16 ps     16 ps
+branch (planned delay and tree levels)           129 ps    129 ps
+leaf gate (ICGx1, one buffer load)               29 ps     29 ps
+pin buffer (BUFx12f, one macro pin)              35 ps     35 ps
+bank clock pin                                   267 ps    306 ps
+latest sink of the domain (release 1.2)          283 ps    322 ps
+limit                                            350 ps    350 ps
+===============================================  ========  ========
+
+The bank pins stay below the domain's latest sink, the ungated clk_core
+sinks, so the leaf gates do not move the insertion. The skew budget of 80
+ps holds as long as the bank pins land within the region's leaves, which
+the clock balance on global routes checks leaf by leaf.
+
+Other measures
+~~~~~~~~~~~~~~
+
+The power table also lists the register banks by the share of workload
+cycles in which they load. Leaf gates on register banks, data gating of the
+pipeline registers and recovery of sizes and thresholds on paths with slack
+are taken only where the table of a layout with the port gates shows a
+saving worth their risk to the margins (run record of release 1.3). Each of
+them lowers the standard cells' power under load more than their idle
+power, so the idle ratio is measured again after each one.
+
+Sign-off's power figure, which the goal bounds, is each macro's Liberty
+power plus its stated power, so the table counts both for the banks.
 
 Memories
 --------

@@ -218,6 +218,7 @@ module hist_channel (
 
   histogram_ram u_bank0 (
     .clk           (clk_core_channel),
+    .test_enable   (test_enable),
     .read_enable   (read_enable[0]),
     .read_address  (read_address),
     .read_data     (bank0_read_data),
@@ -229,6 +230,7 @@ module hist_channel (
 
   histogram_ram u_bank1 (
     .clk           (clk_core_channel),
+    .test_enable   (test_enable),
     .read_enable   (read_enable[1]),
     .read_address  (read_address),
     .read_data     (bank1_read_data),

@@ -22,11 +22,13 @@ module fakeregfile_128x64 (
 
   // READ PORT
   // A read and a write of one address on the same edge return X, so that a
-  // design which relies on write-through fails in simulation. Both ports share
-  // one clock in this block, so wclk high at the read edge marks a write edge.
+  // design which relies on write-through fails in simulation. Both port clocks
+  // come from one clock edge in this block, and a gated write clock passes
+  // exactly the edges with wen_in high, so wen_in at the read edge marks a
+  // write on that edge.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      if (wclk && wen_in && waddr_in == raddr_in) begin
+      if (wen_in && waddr_in == raddr_in) begin
         rdata_out <= 'x;
       end else begin
         rdata_out <= memory[raddr_in];
