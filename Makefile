@@ -86,7 +86,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/4_place.sha256
 # placed design that leaves the floorplan or scan plan, a chain that does not
 # shift, or a spare cell that is missing, floating or too far.
 flow-ci: $(BUILD)/4_place.odb
-	$(MAKE) --no-print-directory -j4 check-place check-place-bad check-floorplan check-floorplan-bad scan-sim scan-sim-bad spare-report spare-report-bad
+	$(MAKE) --no-print-directory -j4 check-place check-place-bad check-floorplan check-floorplan-bad scan-sim scan-sim-bad spare-report spare-report-bad leaf-gates
 
 check-place: $(BUILD)/4_place.odb
 	$(call run_stage,check_place,$(OPENROAD) flow/check.tcl)
@@ -153,6 +153,29 @@ scan-sim-bad: $(BUILD)/4_place.odb
 test:
 	tb/run.sh
 
+# POWER TABLE
+# Sign-off's power by group, clock region and register bank, from the power
+# session of a sign-off run (SIGNOFF_RUN), with each bank's load share in an
+# RTL run of the workload.
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+.PHONY: power-table power-table-bad
+power-table:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/power_table.py --run $(SIGNOFF_RUN) --rtl --rtl-src . --work $(BUILD)/power_table --out $(BUILD)/reports/power_table.rst
+
+# A cut-off instance table must be refused, since its total is off sign-off's.
+power-table-bad:
+	@if python3 scripts/power_table.py --run $(SIGNOFF_RUN) --instances tests/cases/power_table_total.tsv --out $(BUILD)/power_table_case.rst; then \
+	  echo "tests/cases/power_table_total.tsv: accepted, but its total is off"; exit 1; \
+	else echo "tests/cases/power_table_total.tsv: rejected"; fi
+
+# LEAF CLOCK GATES
+# The gating, workload and traffic runs with a monitor on every leaf clock
+# gate, on the RTL and the synthesized netlist, then the two bad cases.
+.PHONY: leaf-gates
+leaf-gates: $(BUILD)/1_synth.v
+	tb/leaf_gates.sh $(BUILD)/1_synth.v
+
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/4_place.odb
 
@@ -174,6 +197,7 @@ include flow/checks.mk
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) || status=1; \
+	$(MAKE) --no-print-directory power-table power-table-bad || status=1; \
 	tb/run.sh || status=1; \
 	$(MAKE) --no-print-directory trunk-report || status=1; \
 	$(MAKE) --no-print-directory idle-ratio || status=1; \

@@ -21,12 +21,28 @@ proc output_net {inst} {
   return NULL
 }
 
+# Input net of a buffer or inverter
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 proc is_clock_buffer {inst} {
   return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Leaf gates are the only ICGx1 cells. They stand inside a region's tree in
+# place of a tree level, so a walk passes through them like a buffer.
+proc is_leaf_gate {inst} {
+  return [string match ICGx1_* [[$inst getMaster] getName]]
 }
 
 proc root_inst {clock} {
@@ -51,11 +67,13 @@ proc gate_region {inst} {
   return [regsub -all {[^A-Za-z0-9]+} $name _]
 }
 
-# Clock pins below a net, through buffers and inverters. A clock gate ends the
-# walk unless through_gates is set. leaf_nets are the nets that drive sinks.
+# Clock pins below a net, through buffers, inverters and leaf gates. Any other
+# clock gate ends the walk unless through_gates is set. leaf_nets are the nets
+# that drive sinks.
 proc tree_walk {net {through_gates 0}} {
   set sinks {}
   set gates {}
+  set leaf_gates {}
   set buffers {}
   set leaf_nets {}
   set queue [list $net]
@@ -68,6 +86,9 @@ proc tree_walk {net {through_gates 0}} {
       set inst [$iterm getInst]
       if {[is_clock_buffer $inst]} {
         lappend buffers $inst
+        lappend queue [output_net $inst]
+      } elseif {[is_leaf_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend leaf_gates $inst
         lappend queue [output_net $inst]
       } elseif {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend gates $inst
@@ -83,7 +104,7 @@ proc tree_walk {net {through_gates 0}} {
       lappend leaf_nets $current
     }
   }
-  return [dict create sinks $sinks gates $gates buffers $buffers leaf_nets $leaf_nets]
+  return [dict create sinks $sinks gates $gates leaf_gates $leaf_gates buffers $buffers leaf_nets $leaf_nets]
 }
 
 proc sta_pin {iterm} {
@@ -459,7 +480,7 @@ proc slow_clock_nets {bar} {
   foreach {clock root_name} $::clock_roots {
     set root [root_inst $clock]
     set walk [tree_walk [output_net $root] 1]
-    foreach driver [concat [list $root] [dict get $walk buffers] [dict get $walk gates]] {
+    foreach driver [concat [list $root] [dict get $walk buffers] [dict get $walk gates] [dict get $walk leaf_gates]] {
       set net [output_net $driver]
       if {$net eq "NULL"} continue
       set worst 0.0

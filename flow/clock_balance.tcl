@@ -144,7 +144,6 @@ foreach clock $balanced_clocks {
 
   # late trimmed leaves
   set base [untrimmed_latest $leaves $spans]
-  set domain [domain_span $spans]
   set removals {}
   foreach leaf $leaves span $spans {
     set trims [leaf_trims $leaf]

@@ -345,6 +345,49 @@ if {[dict size $scan_flops] == 0} {
   fail scan_coverage "no scan flop in the design"
 }
 
+# CLOCK GATE TEST ENABLES
+# The SE pin of every clock gate must come from scan_en through buffers alone,
+# because a gate that is closed in shift stops its flops.
+set gate_counts {ICGx2 0 ICGx1 0}
+set miswired_gates 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master]} continue
+  dict incr gate_counts [expr {[string match ICGx1_* $master] ? "ICGx1" : "ICGx2"}]
+  set net [[$inst findITerm SE] getNet]
+  set seen {}
+  set source ""
+  while {$source eq ""} {
+    if {$net eq "NULL"} {
+      set source "an open pin"
+    } elseif {[dict exists $seen $net]} {
+      set source "a buffer loop at [$net getName]"
+    } elseif {[llength [$net getBTerms]]} {
+      set source "port [[lindex [$net getBTerms] 0] getName]"
+    } elseif {[$net getFirstOutput] eq "NULL"} {
+      set source "undriven net [$net getName]"
+    } else {
+      dict set seen $net 1
+      set driver [[$net getFirstOutput] getInst]
+      if {[regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        set source "[$driver getName] ([[$driver getMaster] getName])"
+      }
+    }
+  }
+  if {$source ne "port scan_en"} {
+    incr miswired_gates
+    fail gate_enable "SE of [$inst getName] traces back to $source instead of scan_en"
+  }
+}
+if {[dict get $gate_counts ICGx2] + [dict get $gate_counts ICGx1] == 0} {
+  fail gate_enable "no clock gate in the design"
+} elseif {$miswired_gates == 0} {
+  puts [format "clock gates %d ICGx2 and %d ICGx1 (leaf), SE on scan_en" \
+    [dict get $gate_counts ICGx2] [dict get $gate_counts ICGx1]]
+}
+
 # VERDICT
 if {$failures} {
   puts "floorplan check: $failures failures"

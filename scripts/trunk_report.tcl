@@ -67,6 +67,14 @@ proc gate_cell {entry} {
   return [list $levels [format %.1f $latency]]
 }
 
+proc leaf_cell {entry} {
+  set slack [dict get $entry slack]
+  if {[string is double -strict $slack]} {
+    set slack [format %.1f $slack]
+  }
+  return [list [dict get $entry gates] [dict get $entry min]/[dict get $entry max]/$slack]
+}
+
 # SUMMARY
 # With TRUNK_SUMMARY set, no design is read. The records that the sessions of
 # this stage left are merged into that file, and a session or a section that
@@ -189,6 +197,13 @@ if {[info exists ::env(TRUNK_SUMMARY)]} {
     foreach entry $top {
       lassign $entry slew pin kind driver net
       lappend lines [format "%8.1f  %-74s %-52s %s" $slew $pin $driver $net]
+    }
+  }
+
+  # Leaf gates by region, clock-pin latency and enable slack
+  foreach mode $modes {
+    if {[llength [dict filter $records script {corner by_mode} {dict exists $by_mode $mode leaves}]]} {
+      lappend lines {*}[corner_table $records $mode leaves [list "leaf gates, $mode" gates] clk_min/max/ena_slack 24 leaf_cell]
     }
   }
 
@@ -408,9 +423,30 @@ proc region_line {tree region levels gate_latency s} {
     [dict get $s count] [dict get $s min] [dict get $s mean] [dict get $s max] [expr {[dict get $s max] - [dict get $s min]}]]
 }
 
+# Buffers and gates between a root mux and a gate's clock pin
+proc root_levels {gate root} {
+  set levels 0
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$driver getInst] eq $root} break
+    set inst [$driver getInst]
+    if {[is_clock_buffer $inst]} {
+      set net [input_net $inst]
+    } elseif {[is_clock_gate $inst]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+    incr levels
+  }
+  return $levels
+}
+
 set region_lines [list [format "%-10s %-16s %6s %8s %7s %8s %8s %12s %8s" tree region levels gate_ps sinks min_ps mean_ps insertion_ps skew_ps]]
 set domain_lines [list [format "%-10s %7s %13s %8s %8s" clock sinks insertion_ps skew_ps result]]
 set scan_values {}
+set leaf_regions {}
 foreach {clock root_name} $clock_roots {
   set root [root_inst $clock]
   if {$root eq "NULL"} {
@@ -423,7 +459,26 @@ foreach {clock root_name} $clock_roots {
   set gates [lmap gate [dict get $ungated gates] {list [gate_region $gate] $gate}]
   foreach pair [lsort -dictionary -index 0 $gates] {
     lassign $pair region gate
-    lappend regions $region [dict create gate $gate sinks [dict get [tree_walk [output_net $gate] 1] sinks]]
+    set walk [tree_walk [output_net $gate] 1]
+    lappend regions $region [dict create gate $gate sinks [dict get $walk sinks]]
+    set inner [concat [dict get $walk gates] [dict get $walk leaf_gates]]
+    if {[llength $inner]} {
+      lappend leaf_regions [list $clock $region $root $inner]
+    }
+  }
+
+  # A walk passes through leaf gates, so one outside the regions is caught
+  # here. Only planned regional gates may sit on a root's ungated part.
+  foreach gate [dict get $ungated leaf_gates] {
+    lappend failures [format "leaf: %s leaf gate %s (%s) is outside the regions, %d levels below the root" \
+      $clock [plain_name [$gate getName]] [[$gate getMaster] getName] [root_levels $gate $root]]
+  }
+  foreach pair $gates {
+    lassign $pair region gate
+    if {$region ni [dict get $planned_gates $clock]} {
+      lappend failures [format "leaf: %s clock gate %s (%s) is outside the regions, %d levels below the root" \
+        $clock [plain_name [$gate getName]] [[$gate getMaster] getName] [root_levels $gate $root]]
+    }
   }
   if {$mode eq "func"} {
     set found [lrange [dict keys $regions] 1 end]
@@ -508,6 +563,75 @@ if {$mode eq "shift"} {
     lappend failures "structure: scan_clk reaches [llength $outside] sinks outside the root muxes, first [lindex $outside 0]"
   }
   judge_domain scan_clk $scan_values
+}
+
+# LEAF GATES
+# Every clock gate below a regional gate counts as a leaf gate, the ICGx1 SRAM
+# port gates as well as the clk_fe FIFO entry gates. Their enable paths are
+# reported by region and fail only with negative slack.
+set leaf_lines [list [format "%-10s %-16s %6s %9s %6s %7s %11s %11s" tree region gates registers srams levels clk_min_ps clk_max_ps]]
+set enable_lines [list [format "%-10s %-16s %9s  %-72s %s" tree region slack_ps startpoint endpoint]]
+foreach entry $leaf_regions {
+  lassign $entry clock region root inner
+  set behind {}
+  foreach gate $inner {
+    foreach iterm [dict get [tree_walk [output_net $gate] 1] sinks] {
+      dict set behind $iterm 1
+    }
+  }
+  set srams 0
+  foreach iterm [dict keys $behind] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr srams
+    }
+  }
+  set registers [expr {[dict size $behind] - $srams}]
+  set levels [lsort -integer -unique [lmap gate $inner {root_levels $gate $root}]]
+  set levels [expr {[llength $levels] > 1 ? "[lindex $levels 0]..[lindex $levels end]" : $levels}]
+  set values {}
+  foreach value [latencies [lmap gate $inner {$gate findITerm CLK}]] {
+    if {[string is double -strict $value] && abs($value) < 1.0e6} {
+      lappend values $value
+    }
+  }
+  set s [statistics $values]
+  set clock_min [expr {[dict get $s count] ? [format %.1f [dict get $s min]] : "-"}]
+  set clock_max [expr {[dict get $s count] ? [format %.1f [dict get $s max]] : "-"}]
+  lappend leaf_lines [format "%-10s %-16s %6d %9d %6d %7s %11s %11s" $clock $region [llength $inner] $registers $srams \
+    $levels $clock_min $clock_max]
+
+  set pins {}
+  foreach gate $inner {
+    if {[[$gate findITerm ENA] getNet] ne "NULL"} {
+      lappend pins [get_pins "[$gate getName]/ENA"]
+    }
+  }
+  set slack -
+  set ends {}
+  if {[llength $pins] && [catch {find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] \
+        -endpoint_path_count 1 -sort_by_slack} ends]} {
+    lappend failures "enable: the enable paths of the $clock $region leaf gates could not be timed ([lindex [split $ends \n] 0])"
+    set ends {}
+  }
+  set worst ""
+  foreach path $ends {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq ""} {
+    lappend enable_lines [format "%-10s %-16s %9s  %-72s %s" $clock $region - "no constrained path" -]
+  } else {
+    set slack [get_property $worst slack]
+    set startpoint [plain_name [get_full_name [get_property $worst startpoint]]]
+    set endpoint [plain_name [get_full_name [get_property $worst endpoint]]]
+    lappend enable_lines [format "%-10s %-16s %9.1f  %-72s %s" $clock $region $slack $startpoint $endpoint]
+    if {$slack < 0.0} {
+      lappend failures [format "enable: %s %s leaf gate enable slack %.1f ps, from %s to %s" $clock $region $slack $startpoint $endpoint]
+    }
+  }
+  dict set record leaves "$clock $region" [dict create gates [llength $inner] registers $registers srams $srams \
+    levels $levels min $clock_min max $clock_max slack $slack]
 }
 
 # CLOCK-PIN SLEW
@@ -671,4 +795,10 @@ foreach entry $top {
   lappend lines [format "%8.1f  %-9s %-74s %-52s %s" $slew $kind $pin $driver $net]
 }
 lappend lines ""
+if {[llength $leaf_lines] > 1} {
+  lappend lines "leaf gates: clock gates below a regional gate, with the sinks behind them and the cells between root mux and gate"
+  lappend lines {*}$leaf_lines ""
+  lappend lines "leaf-gate enable paths: worst setup slack at the ENA pins of each region"
+  lappend lines {*}$enable_lines ""
+}
 close_session

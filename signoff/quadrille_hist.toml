@@ -17,9 +17,10 @@ gds = "$build/6_final.gds"
 # puts a one-core-cycle wait of a table access across an hclk edge, which the 4:1 ratio never does.
 # The locked run sweeps WALK_STEP and walk-table writes across a channel's entry into READOUT and
 # its exit, on the bus case's configuration. Its 8 ns clk_fe puts the entry about eight core
-# cycles after the earliest write.
+# cycles after the earliest write. The leaf clock gates of the histogram ports are watched by a
+# second set of monitors, bound to the ICGx1 cells.
 [[extra_bench]]
 top = "quadrille_hist_tb"
-files = ["tb/quadrille_hist_tb.sv", "tb/quadrille_hist_gates.sv"]
+files = ["tb/quadrille_hist_tb.sv", "tb/quadrille_hist_gates.sv", "tb/quadrille_hist_leaf_gates.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=gating", "+test=backpressure +bus_period_ps=7000", "+test=locked +case=bus +fe_period_ps=8000"]

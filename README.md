@@ -216,7 +216,9 @@ the clock tree and routing repeat exactly only at a fixed count.
 |---|---|
 | `make test` | the testbench's fifteen runs on the RTL, the four-state check and the bad cases of both |
 | `make place` | synthesis, floorplan, power grid and placement |
-| `make flow-ci` | placement plus the floorplan, constraint, scan shift and spare checks |
+| `make flow-ci` | placement plus the floorplan, constraint, scan shift and spare checks, and the leaf-gate runs |
+| `make leaf-gates` | the gating, workload and traffic runs with a monitor on every leaf clock gate, on the RTL and the synthesized netlist, and the monitor's two bad cases |
+| `make power-table` | sign-off's power by group, clock region and register bank, from a sign-off run (`SIGNOFF_RUN`, default `build/signoff/quadrille_hist`), with each bank's load share in an RTL run of the workload |
 | `make finish` | clock tree (with the scan chains ordered by clock leaf), clock balance, routing and finish to GDS |
 | `make eco` | the timing ECO stage on the finished database, for violations that the stages leave (not needed by runs clean-1 to clean-5) |
 | `make views` | the hand-off views: GDS, netlists, SPEF, both SDCs at the clock ports, LEF and a Liberty model per corner (SS, TT, FF) |
@@ -224,7 +226,7 @@ the clock tree and routing repeat exactly only at a fixed count.
 | `make trunk-report` | the trunk report at SS, TT and FF in both modes, the `scan_clk` domain in shift mode included |
 | `make spare-report` | spare cells by kind, region and clock leaf, cluster places and the farthest cell, on the latest stage database |
 | `make picture` | the layout picture of the finished database |
-| `make signoff` | every stage to GDS, then the sign-off command and the project's own checks (trunk report, idle ratio, SLVT share and utilization, spare report, scan shift simulation, testbench with the four-state check, views and their read-back) |
+| `make signoff` | every stage to GDS, then the sign-off command and the project's own checks (trunk report, idle ratio, SLVT share and utilization, spare report, scan shift simulation, testbench with the four-state check, views and their read-back) and the power table |
 
 The test command is `make test`. CI (`.ci/run`) runs it with sign-off's
 lock, design, bench, mutant and coverage checks, and the flow through
