@@ -43,17 +43,25 @@ foreach inst [$block getInsts] {
 # SRAM CLOCK PINS
 # The tree builder puts macro clock pins on a tree of their own, which lands
 # well before the registers. They are taken off now and hung on their own
-# region's register tree once the trees are built.
+# region's register tree once the trees are built. A pin behind a leaf gate
+# stays on the gate, and the gate's clock pin is taken off instead.
 set sram_pins {}
+set sram_gates {}
 foreach inst [instances_of $macro_masters] {
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in $sram_clock_pins && [$iterm getNet] ne "NULL"} {
+    if {[[$iterm getMTerm] getName] ni $sram_clock_pins || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [is_leaf_gate [$driver getInst]]} {
+      set gate_clock [[$driver getInst] findITerm CLK]
+      lappend sram_gates [list $gate_clock [$gate_clock getNet] $iterm]
+      $gate_clock disconnect
+    } else {
       lappend sram_pins [list $iterm [$iterm getNet]]
       $iterm disconnect
     }
   }
 }
-puts "sram clock pins disconnected: [llength $sram_pins]"
+puts "sram clock pins disconnected: [llength $sram_pins], leaf gates of sram pins: [llength $sram_gates]"
 
 # SCAN CLOCK PORT BUFFER
 # scan_clk reaches the three root muxes, and buffer_ports leaves clock ports
@@ -131,8 +139,15 @@ detailed_placement
 # some sinks on a leaf up to 130 um across, and those sinks set the clock's
 # insertion. A sink more than far_sink um from its leaf buffer moves to the
 # nearest leaf buffer of its own branch, when that one is at most half as far.
+# Where none is and the sink lies more than far_alone um away, it gets a
+# buffer of its own at its place, hung on the net above its leaf buffer, and
+# lands with the leaves as the SRAM pins do. The placer can pull a lone
+# register of a west-strip region (a channel's captured armed bit) toward
+# the south centre, 80 um from the rest of its region.
 set far_sink 25.0
+set far_alone 60.0
 set moved_sinks 0
+set far_buffers {}
 dict for {name branch} $branches {
   set leaves {}
   foreach leaf [dict get [tree_walk [output_net [dict get $branch head]]] leaf_nets] {
@@ -165,29 +180,35 @@ dict for {name branch} $branches {
         $iterm connect $best
         incr moved_sinks
         incr loads -1
+      } elseif {$distance > $far_alone} {
+        lappend far_buffers [list $iterm [input_net [[$leaf getFirstOutput] getInst]]]
+        incr loads -1
       }
     }
   }
 }
+foreach pair $far_buffers {
+  lassign $pair iterm parent
+  $iterm disconnect
+  $iterm connect $parent
+  insert_buffer -buffer_cell $clock_buffer_largest -net [$parent getName] -load_pins [sta_pins [list $iterm]] \
+    -buffer_name far_sink -location [location [$iterm getInst]]
+}
+puts "far sinks buffered alone: [llength $far_buffers]"
 
 # SRAM CLOCK PINS ON THE TREE
 # An SRAM clock pin loads 25 fF, about fifty register clock pins, so the pins
 # of each macro in each region get a buffer of their own. It hangs on the net
 # above the nearest leaf buffer of that region and lands with the leaves.
 set sram_buffer $clock_buffer_largest
-set groups {}
-foreach pair $sram_pins {
-  lassign $pair iterm net
-  dict lappend groups "[[$iterm getInst] getName] [$net getName]" $pair
-}
 set leaf_nets_of {}
-dict for {key pairs} $groups {
-  lassign [lindex $pairs 0] iterm net
+proc leaf_parent {net pin} {
+  global leaf_nets_of
   set region_net [$net getName]
   if {![dict exists $leaf_nets_of $region_net]} {
     dict set leaf_nets_of $region_net [dict get [tree_walk $net] leaf_nets]
   }
-  set box [$iterm getBBox]
+  set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set parent $net
@@ -199,13 +220,26 @@ dict for {key pairs} $groups {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
       set best_distance $distance
-      foreach input [[$driver getInst] getITerms] {
-        if {[$input isInputSignal]} {
-          set parent [$input getNet]
-        }
-      }
+      set parent [input_net [$driver getInst]]
     }
   }
+  return $parent
+}
+
+proc pin_place {pin} {
+  set box [$pin getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2 / double($dbu)}] [expr {([$box yMin] + [$box yMax]) / 2 / double($dbu)}]]
+}
+
+set groups {}
+foreach pair $sram_pins {
+  lassign $pair iterm net
+  dict lappend groups "[[$iterm getInst] getName] [$net getName]" $pair
+}
+dict for {key pairs} $groups {
+  lassign [lindex $pairs 0] iterm net
+  set parent [leaf_parent $net $iterm]
   set loads {}
   foreach pair $pairs {
     set pin [lindex $pair 0]
@@ -214,7 +248,26 @@ dict for {key pairs} $groups {
   }
   set macro [regsub -all {[^A-Za-z0-9]+} [plain_name [[$iterm getInst] getName]] _]
   insert_buffer -buffer_cell $sram_buffer -net [$parent getName] -load_pins [sta_pins $loads] \
-    -buffer_name ${macro}_clock -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    -buffer_name ${macro}_clock -location [pin_place $iterm]
+}
+
+# SRAM LEAF GATES ON THE TREE
+# A leaf gate hangs where an ungated macro's buffer would, on the net above the
+# nearest leaf buffer of its region, and drives a buffer at its macro pin. An
+# ICGx1 alone would take about 130 ps to drive the 25 fF pin at SS. Its slew
+# passes 50 ps beyond about 10 um of wire, so the gate moves beside the buffer.
+# Hung one net higher, in place of a tree level, the gate sat far from that
+# net's other loads, and the wire to it made the pins the region's latest.
+foreach entry $sram_gates {
+  lassign $entry gate_clock net pin
+  $gate_clock connect [leaf_parent $net $pin]
+  set gate [$gate_clock getInst]
+  lassign [pin_place $pin] x y
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  set name [regsub -all {[^A-Za-z0-9]+} [plain_name [$gate getName]] _]
+  insert_buffer -buffer_cell $sram_buffer -net [[output_net $gate] getName] -load_pins [sta_pins [list $pin]] \
+    -buffer_name ${name}_clock -location [pin_place $pin]
 }
 detailed_placement
 estimate_parasitics -placement
