@@ -243,6 +243,13 @@ The delay is placed at the head of the region's tree, below its gate, so
 every gate stays within two levels of the root and its clock pin stays near
 60 ps.
 
+The tree builder can leave a lone register far from the rest of its region
+on a leaf across the block (channel 0's captured armed bit, which the
+placer pulls 80 um toward the south centre). A sink more than 60 um from its
+leaf buffer, with no other leaf of its branch at half the distance, gets a
+buffer of its own at its place, hung on the net above its leaf buffer, so it
+lands with the leaves.
+
 Planned delays are set on placement parasitics, so the routing stage
 balances clk_core and clk_fe again on global routes, leaf by leaf. A leaf
 that lands more than 45 ps (32 ps at FF) before its clock's latest sink gets
