@@ -102,7 +102,8 @@ lappend balance_lines [span_line "$balanced_clock after split" [leaf_spans $leav
 # before that sink at the other.
 # Then a leaf that lands early at either corner gets trims in front of its
 # sinks, as many as the worse corner asks for, but never so many that it
-# passes the latest sink of its clock. A trim delays less at the fast corner.
+# passes the latest sink without a trim. A trim delays less at the fast
+# corner.
 set balanced_clocks {clk_core clk_fe}
 set skew_goal {SS 45.0 FF 32.0}
 set trim_step {SS 22.0 FF 13.0}
@@ -184,8 +185,12 @@ foreach clock $balanced_clocks {
   lappend balance_lines "$clock late trims removed: [llength $removals]"
 
   # early leaves
+  # The target is the latest sink without a trim, fixed before the first
+  # pass. A trim can delay more than its step, and in run clean-6 a second
+  # pass that chased the first one's overshoot took clk_core's latest sink
+  # from 325.0 to 355.9 ps on global routes with 231 more buffers.
+  set target [untrimmed_latest $leaves $spans]
   for {set pass 0} {$pass < 2} {incr pass} {
-    set domain [domain_span $spans]
     global_route -start_incremental
     set new_nets {}
     set trimmed 0
@@ -194,7 +199,7 @@ foreach clock $balanced_clocks {
       set room 99
       dict for {scene pair} $span {
         lassign $pair low high
-        set latest [lindex [dict get $domain $scene] 1]
+        set latest [dict get $target $scene]
         set step [dict get $trim_step $scene]
         set shortfall [expr {$latest - [dict get $skew_goal $scene] - $low}]
         if {$shortfall > 0} {

@@ -131,6 +131,24 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -root_buf $root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 15 \
   -apply_ndr none -repair_clock_nets
+
+# The tree builder's repair of the nets outside the trees can still put a
+# buffer between a root buffer and its gates (a BUFx16f 0.5 um from the
+# clk_fe root buffer in run dev13, 20 ps on every clk_fe sink). It is taken
+# out, since the gates stand beside the root buffer.
+foreach {clock root_name} $clock_roots {
+  foreach iterm [[output_net [root_inst $clock]] getITerms] {
+    set root_buffer_inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![is_clock_buffer $root_buffer_inst]} continue
+    foreach load [[output_net $root_buffer_inst] getITerms] {
+      set inst [$load getInst]
+      if {![$load isOutputSignal] && [string match wire* [$inst getName]] && [is_clock_buffer $inst]} {
+        puts "buffer [$inst getName] behind [$root_buffer_inst getName] removed"
+        remove_buffers [get_cells [$inst getName]]
+      }
+    }
+  }
+}
 detailed_placement
 
 # FAR SINKS
