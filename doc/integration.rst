@@ -392,6 +392,21 @@ folder, and ``make eco-views-check`` reads them back. The netlist, SPEF,
 GDS and the Liberty models change; integration takes all four from release
 1.2 together.
 
+Release 1.3 (in progress)
+-------------------------
+
+Release 1.3 keeps the function of release 1.2 (specification 1.2, ``ID[7:0]``
+0x02), the pins and the outline, and lowers the power on new base layers.
+Each histogram bank's read and write clocks pass through a leaf clock gate
+of their own (an ICGx1 below the channel's regional gate), opened only in
+the cycles that access that port. ``scan_en`` holds every leaf gate open,
+as it does the regional gates, so scan shift and the tester see no change.
+The 20 leaf gates hang in the trees where release 1.2's bank clock buffers
+hung and drive the bank clock pins through one buffer each, placed at the
+pin. The insertion and skew figures above are release 1.1's, and release
+1.3's are not yet signed off. Its views are not yet delivered, and until
+they are, integration keeps release 1.2's.
+
 Estimates resting on the SRAM models
 ------------------------------------
 

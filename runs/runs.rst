@@ -46,4 +46,7 @@ clean-4            20e800c    signoff  +10.8    0        +6.6    0          0   
 eco-1.2            9e64750    signoff  +11.2    0        +7.0    0          0       6,410   release 1.2
 clean-5            c6d1fad    signoff  +10.8    0        +6.6    0          0       6,410   release 1.2 (make signoff)
 clean-5-eco        c6d1fad    signoff  +11.2    0        +7.0    0          0       6,410   release 1.2 (make signoff)
+dev13-cts-d        344ac6e    cts      +10.1    0        +9.0    --         --      --      release 1.3 (leaf gates)
+clean-6            344ac6e    grt      +8.9     0        +15.0   0          --      --      release 1.3 (balance, stopped)
+dev14              a54950d    signoff  +21.8    0        +8.9    0          0       6,495   release 1.3 (balance fix)
 =================  =========  =======  =======  =======  ======  =========  ======  ======  ============================

@@ -1,0 +1,264 @@
+Release 1.3: power recovery on new base layers
+===============================================
+
+Release 1.3 is a full-layer spin of specification 1.2 (release 1.2's
+function, now in ``rtl/``) that lowers the power on the testbench's workload
+window, with the outline and every target of release 1.1 held. The goal is
+at most 80.0 mW at TT (sign-off's ``power_mw``), and we aimed at 76.6 mW.
+This record covers the power table of release 1.2, the one measure that it
+justified, the clock-tree runs that placed the new gates (run dev13), run
+clean-6, the first clean-checkout ``make signoff`` of the release, stopped
+in routing, and run dev14, which carried the fixes that followed to a
+finished layout (picture ``layout-dev14.png`` beside this record). Release
+1.3 is not signed off.
+
+Power of release 1.2
+--------------------
+
+``make power-table`` on run clean-5's sign-off of the ECO database
+(``scripts/power_table.py``, TT, workload window 10,381 to 18,784 ns, loads
+counted in an RTL run of the workload on release 1.2's sources)::
+
+    group                    cells  internal  switching  stated   power      %
+    clock network             1631     3.143      2.100       -   5.243    6.2
+    register clock pins       6765     2.969      0.000       -   2.969    3.5
+    register data             6765     0.568      0.364       -   0.932    1.1
+    combinational            37377     1.437      2.117       -   3.554    4.2
+    SRAM fakeram7_64x28          2     0.000      0.000   0.800   0.800    0.9
+    SRAM fakeregfile_128x64     10    53.878      0.027  15.000  68.905   80.9
+    SRAM fakeregfile_32x46       2     0.000      0.000   0.800   0.800    0.9
+    leakage (all groups)         -         -          -       -   1.918    2.3
+    total                    45787    61.996      4.608  16.600  85.122  100.0
+
+By region, each channel takes 16.0 to 16.2 mW, of which 13.8 mW is its two
+banks; readout 2.2 mW (its walk tables and queue at their stated power),
+output, the ungated branches, the five clk_fe channels and hclk together
+2.5 mW. The banks' Liberty charges 1.345 pJ on every ``rclk`` and ``wclk``
+edge whatever the enables, and each bank's two clocks ran on every edge of
+its channel's gated clock, which stays open for the whole armed frame
+(clk 99.9% of the window). That is 2.69 mW a clock pin, 53.8 mW over the
+ten banks, where the plan had put about 63 mW in standard cells (review row
+PR-6).
+
+The register banks are small against this. The largest by power are each
+channel's FIFO output register (49 flops, 0.09 mW, loads in 50.0% of
+cycles), the forward word (64 flops, 0.08 mW, 43 to 49%), the estimator's
+first stage (30 flops, 0.05 mW, 50%) and the boundaries of the
+configuration copy (48 flops, 0.06 mW, never loaded in the window). All
+register clock pins of the five channel regions take 2.44 mW, and the data
+side of every register 0.93 mW.
+
+Measures
+--------
+
+==============================================  ====================  ===============================
+measure                                         expected saving       taken
+==============================================  ====================  ===============================
+leaf gates on the banks' port clocks            about 40 mW (three    yes
+                                                quarters of 53.8 mW)
+leaf gates on channel register banks that       at most about 1 mW    no: 2.44 mW of register clock
+load in half the cycles                         (their clock pins,    pins in all, each gate adds its
+                                                less the gates)       own clock load, and the idle
+                                                                      ratio falls with it (PR-9)
+data gating of the estimator and accumulator    well under 1 mW       no: 0.93 mW of register data
+pipeline                                        (data side and its    and 3.55 mW of combinational
+                                                cone on empty         power in all, against a goal
+                                                cycles)               that the port gates meet by
+                                                                      35 mW
+size and threshold recovery                     under 0.1 mW of       no: standard-cell leakage is
+                                                leakage               0.11 mW in all, and setup was
+                                                                      at +10 ps after the clock tree
+clock tree trims                                a share of 5.2 mW     no: skew and insertion hold the
+                                                                      trees where they are (below)
+==============================================  ====================  ===============================
+
+The port gates were expected to cut the banks' clock energy by about three
+quarters (plan, section Power recovery), since in a workload cycle a port
+is enabled in about one cycle out of four. The placement of run dev13
+measured it first: the idle ratio's power session, on placement wires with
+ideal clocks, gave 15.15 mW for the SRAMs' own Liberty over the load window
+(55.68 mW in release 1.2's finished database), 40.5 mW less.
+
+Leaf gates in the clock tree (run dev13)
+----------------------------------------
+
+Run dev13 is the development build of the port gates, from commit
+ac0e518 on (synthesis 44,920 cells, 72 clock gates of which 20 are the new
+ICGx1). Its clock tree was built five times on the same placement, each
+judged by the trunk report at SS on placement parasitics (insertion / skew,
+ps):
+
+=====  ==========================================  ============  ============  ============  ======
+tree   change                                      clk_core      clk_fe        scan_clk      result
+=====  ==========================================  ============  ============  ============  ======
+a      gates on the net above the nearest leaf     289.6 / 58.7  337.3 / 50.6  364.1 / 58.7  fail
+       buffer, beside their pin buffer
+b      gates one net higher; far sinks over 25 um  337.4 / 94.7  312.5 / 26.8  359.4 / 94.7  fail
+       with a buffer of their own (100 sinks)
+c      as b, far sinks over 60 um only (10)        337.4 / 94.7  312.3 / 26.7  359.4 / 94.7  fail
+d      as a, with the far sinks of c               289.6 / 58.7  312.6 / 26.9  336.4 / 62.7  pass
+e      gate and pin buffer one level up, beside    289.2 / 58.1  312.6 / 26.9  336.4 / 62.4  fail
+       the buffer of that level                                                              (slew)
+=====  ==========================================  ============  ============  ============  ======
+
+In tree a, clk_fe's latest sink was channel 0's captured armed bit: the
+placer had pulled it 80 um from its strip toward the south centre, the tree
+builder left it on a leaf in the north-west, and a slew split put it 70 um
+from its buffer (337.3 ps). Through the scan legs, which align the other
+trees to clk_fe's latest sink, it set ``scan_clk`` at 364.1 ps. A buffer of
+its own on the net above its leaf buffer (trees c to e) brought clk_fe to
+312.6 ps. In tree a the latest clk_core sink was channel 2's bank 1 write
+pin, behind a slew split, the leaf gate and its pin buffer (289.6 ps). Hung
+one net higher (b and c) the gates sat at their pins far from that net's
+other loads, and channels 0 to 2 came last at 334 to 337 ps. Tree e put the
+gate and its buffer beside the upper buffer, and the pin buffers' long wires
+gave 70 to 82 ps of slew at ten bank pins against the 60 ps bar. Tree d is
+the committed one (344ac6e). The first clock-tree run of dev13 stopped on a
+Tcl error after its script was edited while it ran, and was run again.
+
+Setup at the clock tree stage was +10.1 ps at SS (release 1.2: +28.0 ps),
+on an estimator path from a FIFO output flop whose output drives 14 loads;
+the routing stage repairs it as before.
+
+Run clean-6: the balance on global routes
+-----------------------------------------
+
+Run clean-6 is ``make signoff`` in a clean clone of commit 344ac6e (tree d),
+build/ an empty link under /var/cache, twelve threads. Synthesis (165 s),
+floorplan and grid (90 s), placement (331 s) and the clock tree (424 s) gave
+the same database as dev13's tree d. The routing stage's clock balance on
+global routes then went wrong (``6_clock_balance.rpt``)::
+
+    clk_core before trims  SS 233.7..310.8 skew 77.0  FF 149.3..201.6 skew 52.3
+    clk_core late trims removed: 0
+    clk_core trim pass 0: 261 buffers
+    clk_core after trim pass 0  SS 265.8..325.0 skew 59.1  FF 169.6..209.8 skew 40.1
+    clk_core trim pass 1: 231 buffers
+    clk_core after trim pass 1  SS 280.0..355.9 skew 75.9  FF 178.0..228.6 skew 50.6
+    scan_clk  SS 308.9..384.9 skew 75.9  FF 194.0..244.6 skew 50.6
+
+In release 1.2 the first pass had needed 81 trims and the second none. Here
+the latest sink had no trim to lose, the first pass overshot it by 14 ps
+(a trim can delay more than its 22 ps step), and the second pass took the
+overshoot as its new target. With ``scan_clk`` at 384.9 ps on global routes
+the layout could not meet the 350 ps limit, so the run was stopped in
+detailed routing. Two fixes followed (commit a54950d):
+
+* The early-leaf passes aim at the latest sink without a trim, fixed before
+  the first pass.
+* The tree builder's repair of the nets outside the trees had put a BUFx16f
+  0.5 um behind the clk_fe root buffer, in front of all five clk_fe gates
+  (20 ps on every clk_fe sink, the gates two buffers below the root). Such a
+  buffer is removed after the trees are built.
+
+Run dev14 rebuilt the clock tree and routing from clean-6's placement with
+both fixes. At the clock tree (SS, placement parasitics) clk_core read
+289.4 / 57.2 ps, clk_fe 298.2 / 23.7 ps and ``scan_clk`` 331.0 / 57.2 ps,
+every session passing. On global routes::
+
+    clk_core before trims  SS 236.2..311.6 skew 75.4  FF 147.7..197.9 skew 50.2
+    clk_core trim pass 0: 240 buffers
+    clk_core after trim pass 0  SS 266.6..311.6 skew 45.0  FF 164.1..197.9 skew 33.8
+    clk_core trim pass 1: 11 buffers
+    clk_fe after trim pass 0  SS 283.3..328.7 skew 45.3  FF 183.5..215.2 skew 31.7
+    scan_clk  SS 308.3..356.5 skew 48.2  FF 191.4..228.9 skew 37.6
+
+Run dev14 carried on to the finished layout (routing 5,473 s beside other
+runs, 0 router violations, 46,674 cells, 335,290 um of signal wire). Finish
+stage report, extracted parasitics::
+
+    clock      corner check      wns_ps       tns_ps   failing
+    clk_core   SS   setup        24.1          0.0         0
+    clk_core   FF   hold          8.7          0.0         0
+    scan_clk   FF   hold          6.7          0.0         0
+
+Trunk report, all six sessions passing (insertion / skew, ps)::
+
+    domain      sinks   SS_ins/skew   TT_ins/skew   FF_ins/skew
+    clk_core     4307    293.6/47.9    224.7/36.8    187.8/34.1
+    clk_fe       2394    314.8/51.8    238.6/33.8    199.0/25.2
+    hclk           90    194.3/31.3    150.7/23.3    128.0/19.4
+    scan_clk     6791    336.4/51.8    253.9/37.0    210.9/34.5
+
+    leaf gates, func        gates SS_clk_min/max/ena_slack TT_clk_min/max/ena_slack FF_clk_min/max/ena_slack
+    clk_core channel0           4        204.0/204.8/172.8        157.4/157.8/429.6        132.8/133.1/570.8
+    clk_core channel1           4        220.4/220.6/211.1        168.8/169.0/441.4        141.5/141.7/572.6
+    clk_core channel2           4        236.5/239.1/397.7        182.3/184.2/571.0        153.5/155.2/672.7
+    clk_core channel3           4        221.2/221.3/269.8        166.4/166.5/484.6        136.5/136.5/608.0
+    clk_core channel4           4        220.4/223.5/312.7        168.8/171.6/510.6        141.3/143.9/624.9
+
+Every regional gate stands one buffer below its root (54 to 59 ps at SS),
+and the worst clock-tree pin slew is 43.1 ps at TT. ``scan_clk``'s
+insertion is 14.5 ps above release 1.2's (321.9 ps) and 13.6 ps inside the
+limit. The worst enable path of a leaf gate has 172.8 ps at SS (channel 0).
+The balance put 251 trims into clk_core against release 1.2's 81, because
+the bank pins behind their leaf gates and pin buffers are now among the
+latest sinks of their regions.
+
+Final checks: SLVT 10.3% (4,826 of 46,674 cells), utilization 56.6% (56.3%
+without the spares) against the final check's 57%. Spare report: 534 spare
+cells in 54 clusters and 24 spare flops.
+
+Idle ratio on the routed netlist with its SPEF, at TT, from the locked
+testbench's workload run::
+
+    window      from_ns      to_ns  internal_mw switching_mw   leakage_mw     cells_mw    macros_mw
+    idle       1981.411  10381.411       1.0105       0.3756       0.1474       1.5335       1.8046
+    load      10381.411  18783.637       8.3643       4.4557       0.1222      12.9422      15.1459
+    idle_power_mw 1.5335
+    load_power_mw 12.9422
+    idle_ratio_pct 11.85 limit 15
+
+Release 1.2 read 1.4554 of 12.8050 mW (11.37%). The port gates leave the
+standard cells' load power nearly where it was (12.94 against 12.81 mW,
+the 20 gates and their buffers against the 10 buffers they replace, and
+the added trims), so the ratio holds.
+
+Own checks on run dev14's finished database: the trunk report (above), the
+idle ratio (above), the final checks, the spare report and the scan shift
+simulation (1,024 of 1,024 samples over the eight chains) passed. The views
+and their read-back were not built. The leaf-gate runs passed on the RTL and
+on the synthesized netlist in CI (commit 344ac6e, 21.8 minutes from a clean
+clone with an empty HOME, beside run clean-6), with both bad cases
+rejected.
+
+Sign-off of run dev14 (``signoff run`` on its build folder, from a checkout
+of commit 344ac6e with the two fixes of a54950d)::
+
+    SIGNOFF FAIL quadrille_hist (not signed off): 26 passed; failed: goals, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FAIL  goals        2 of 4 items passed, 0 s
+            fail die_area_um2: 19106 (at most 19000)
+            fail pending/power_mw: nothing fails under the pending row quadrille_hist:goals:power_mw: remove the row
+    FAIL  record       19 of 20 items passed, 0 s
+            fail power_mw: 44.721, recorded as 85.121 (within 1.7)
+
+Every other check passed: bench 18 of 18 (the leaf-gate monitor in the
+extra bench), gate simulation 24 of 24, mutants (93.3% of all and 85.0% in
+control logic by the design's own bench, the estimator's stage-2 marker
+reset surviving as in release 1.2), coverage, equivalence, crossings,
+slack (setup +21.8 ps at SS, hold +8.9 ps at FF, both modes), clocks,
+electrical, routing, DRC, LVS, IR drop and power. The power goal is met at
+44.721 mW, 40.4 mW (47.5%) below release 1.2, so its pending row went.
+
+* The die grew by one row step (0.54 um in height) over release 1.1's
+  168.48 x 112.32 um outline. The floorplan sizes the die for 54% of the
+  synthesized area, and release 1.3's netlist (44,920 cells, specification
+  1.2 and the port gates) is 1.6% larger than release 1.1's. The fix is to
+  hold release 1.1's outline in the floorplan; it changes every stage, so
+  it waits for the next full run, and the goal stands in ``tb/pending``.
+* The record check compares with ``runs/signoff.csv``, which holds release
+  1.2's figures. The move of ``power_mw`` is the release's purpose, and a
+  clean-checkout run is to be recorded with ``--record``; until then the
+  check stands in ``tb/pending``.
+
+Not run
+-------
+
+* No clean-checkout ``make signoff`` of release 1.3 has run to its end, so
+  no ``--record`` or ``--release`` was run and no tag was set.
+* The hand-off views of release 1.3 were not built or read back.
+* The scan shift simulation has no chain behind a leaf gate to run through:
+  the port gates clock only SRAM pins, and the chains through the clk_fe
+  FIFO entry gates' banks are the ones it ran.
+* Leaf gates on register banks (Yosys ``clockgate``) were not built, so the
+  synthesis log has no gated bank to check.

@@ -38,7 +38,21 @@ this branch and is not signed off. Release 1.2 remains the signed-off
 release. Specification 1.2 is now part of `rtl/`, the testbench is that of
 specification 1.2, and sign-off's limits add a goal of at most 80.0 mW at TT
 over the workload window (`power_mw`), which release 1.2 misses at 85.1 mW.
-That goal stands in `tb/pending` until a release 1.3 run meets it.
+Run dev14 meets that goal at 44.7 mW. Each
+histogram bank's read and write clocks now pass a leaf clock gate opened
+only by that port's accesses, since the banks' Liberty charges their clock
+energy on every edge (plan, section Power recovery). The development build
+of release 1.3 (run dev14, not a clean checkout) gave these figures, which
+no clean-checkout run has yet repeated:
+
+| target | limit | run dev14 |
+|---|---|---|
+| power at TT over the workload window | 80.0 mW (aim 76.6) | 44.7 mW (sign-off's power check; release 1.2 85.1 mW) |
+| setup at SS / hold at FF, both modes | >= 0 (aim +10 / +5 ps) | +21.8 / +8.9 ps (sign-off, extracted) |
+| skew / insertion, SS | 80 / 350 ps | clk_core 47.9 / 293.6, clk_fe 51.8 / 314.8, hclk 31.3 / 194.3, `scan_clk` 51.8 / 336.4 ps (trunk report, six sessions passing) |
+| SLVT, utilization | 35%, 57% at the final check | 10.3%, 56.6% |
+| idle standard-cell power against sustained load | 15% | 11.85% (1.534 of 12.942 mW, TT, extracted) |
+| die area of the outline | 19,000 um2 | 19,106 um2, over the goal (listed in `tb/pending`) |
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -61,7 +75,8 @@ That goal stands in `tb/pending` until a release 1.3 run meets it.
 | cells | about 50,000 | 45,773 placed and routed (44,203 synthesized for release 1.1, 44,299 for the ECO's reference netlist) | clean-5 |
 | power at TT over the workload window (release 1.3 goal) | 80.0 mW (aim 76.6) | 85.1 mW (55.7 in the histogram banks' own Liberty, 16.6 at the SRAMs' stated power, 12.8 in standard cells) | clean-5, sign-off and power table |
 
-Runs and their commits are in `runs/runs.rst`. Release 1.2's change and its
+Runs and their commits are in `runs/runs.rst`. Release 1.3's power table,
+measure and runs so far are in `runs/2026-12-27-release-1.3.rst`. Release 1.2's change and its
 runs are in `runs/2026-12-26-release-1.2.rst`; release 1.1's changes and
 their runs are in `runs/2026-12-26-release-1.1.rst`, with the trunk report
 and spare report of run clean-3. The closure of release 1.0 is in
@@ -87,6 +102,29 @@ own sign-off configuration with every own check.
 
 Open:
 
+- The die of run dev14 is one row step (0.54 um in height) larger than
+  release 1.1's outline, 19,106 um2 against the 19,000 um2 goal, because
+  the floorplan sizes the die for 54% of the synthesized area and release
+  1.3's netlist is 1.6% larger. The floorplan is to hold release 1.1's
+  168.48 x 112.32 um outline. Until then the goal stands in `tb/pending`.
+- Release 1.3 is not signed off. Run clean-6, the first clean-checkout
+  `make signoff` of it (commit 344ac6e), was stopped in detailed routing
+  after its clock balance put `scan_clk` at 384.9 ps on global routes. The
+  fix (commit a54950d) was built in run dev14 from clean-6's placement,
+  where the trunk report, idle ratio, final checks, spare report and scan
+  shift simulation passed (the views were not built), and sign-off passed
+  26 checks and failed two: the die area goal and the record, whose
+  `power_mw` moved from 85.1 to 44.7 mW. A clean-checkout `make signoff`, `--record` of its
+  figures into `runs/signoff.csv` (which holds release 1.2's), and
+  `--release` remain, and the hand-off views of release 1.3 are not built.
+- The bank pins of release 1.3 sit behind a leaf gate and a pin buffer, one
+  stage more than release 1.2's buffer, so the clock balance adds 251 trims
+  to clk_core (81 in release 1.2) and `scan_clk`'s insertion rises to
+  336.4 ps in run dev14.
+- Of the release 1.3 measures, only the banks' port gates were taken. Leaf
+  gates on register banks, data gating of the pipeline, size and threshold
+  recovery and clock-tree trims were sized from the power table and left
+  out (record of release 1.3), so no gate is formed by synthesis.
 - Setup keeps +11.2 ps in release 1.2 (+10.8 ps in release 1.1), above the
   +10 ps aimed at, against +23.6 ps in release 1.0.
 - The `scan_clk` legs are aligned at SS. The FF figures are read, not aimed
@@ -103,23 +141,22 @@ Open:
   run.
 - Figures that rest on the SRAMs' typical-only views are estimates: power,
   IR drop and paths through the macros.
-- The late-trim step of the clock balance computes a domain span that it
-  never reads. It sits in an input of the signed-off routing stage and is
-  left until that stage next changes.
+- The late-trim step of the clock balance computed a domain span that it
+  never read. Release 1.2's routing stage keeps it; release 1.3 drops it.
 - The router does not check corner spacing at the corners of fixed shapes,
-  which the ECO's held wiring is. The ECO stage therefore checks each
+  which release 1.2's held wiring is. The ECO stage therefore checks each
   route in a session of its own and steers the next round away with
   keep-outs. The router's own count includes markers against those
   keep-outs (2 in runs eco-1.2 and clean-5), which go with them, and
   sign-off's routing and DRC checks judge the result.
-- The ECO's check counts only markers between a routed and a held net.
+- Release 1.2's ECO check counts only markers between a routed and a held net.
   Markers on routed nets alone are left to sign-off's routing check,
   because the edge of the checked box gives such markers too.
 - The spare report's rule that a used-up cluster no longer counts has no
   bad case of its own: the case files name their rule, and this rule
   fails as the distance rule, whose case moves the clusters instead.
-- The ECO stage's sessions read the SDC before they mark the clock trees as
-  built, so its before-and-after slacks through the change are on ideal
+- Release 1.2's ECO stage sessions read the SDC before they mark the clock
+  trees as built, so its before-and-after slacks through the change are on ideal
   clocks, and the release's 20 worst setup paths that it protects from a
   second route were chosen on ideal clocks too. Sign-off and the table-pin
   probe time the change on the propagated trees (record of release 1.2).
