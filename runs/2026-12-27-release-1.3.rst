@@ -243,13 +243,46 @@ electrical, routing, DRC, LVS, IR drop and power. The power goal is met at
 * The die grew by one row step (0.54 um in height) over release 1.1's
   168.48 x 112.32 um outline. The floorplan sizes the die for 54% of the
   synthesized area, and release 1.3's netlist (44,920 cells, specification
-  1.2 and the port gates) is 1.6% larger than release 1.1's. The fix is to
-  hold release 1.1's outline in the floorplan; it changes every stage, so
-  it waits for the next full run, and the goal stands in ``tb/pending``.
+  1.2 and the port gates) is 1.6% larger than release 1.1's. Holding
+  release 1.1's outline alone is not enough: run dev14's cells and macros
+  (56.6% of its 17,320 um2 core) would fill 57.2% of release 1.1's 17,146
+  um2 core, over the final check's 57%. The finished standard-cell area
+  grew by 85 um2 over release 1.2 (6,495 against 6,410 um2), of which the
+  170 more trims of the clock balance take about 35 um2, and synthesis
+  gave 717 more cells. The next run must hold the outline and take that
+  area back, and the goal stands in ``tb/pending``.
 * The record check compares with ``runs/signoff.csv``, which holds release
   1.2's figures. The move of ``power_mw`` is the release's purpose, and a
   clean-checkout run is to be recorded with ``--record``; until then the
   check stands in ``tb/pending``.
+
+Power after
+-----------
+
+``make power-table`` on run dev14's sign-off (44.721 mW, equal to sign-off's
+``power_mw``), against release 1.2 (run clean-5), mW at TT over the
+workload window:
+
+=======================  ===========  =========  ==========
+group                    release 1.2  run dev14  difference
+=======================  ===========  =========  ==========
+clock network            5.243        5.309      +0.066
+register clock pins      2.969        2.969      0.000
+register data            0.932        0.920      -0.012
+combinational            3.554        3.626      +0.072
+histogram banks          68.905       28.369     -40.536
+(of it, their clocks)    53.878       13.341     -40.537
+other SRAMs              1.600        1.600      0.000
+leakage                  1.918        1.927      +0.009
+total                    85.122       44.721     -40.401
+=======================  ===========  =========  ==========
+
+By region each channel falls from 16.0 to 16.2 mW to 7.9 to 8.1 mW, its
+banks from 13.8 to 5.6 to 5.7 mW; the other regions stay within 0.05 mW.
+The port gates were expected to save about 40 mW (three quarters of
+53.8 mW) and saved 40.5 mW of the banks' clock energy, which leaves a port
+clocked in 24.8% of the window's cycles on average. The gates, their pin
+buffers and the extra trims add 0.07 mW to the clock network.
 
 Not run
 -------

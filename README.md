@@ -105,8 +105,11 @@ Open:
 - The die of run dev14 is one row step (0.54 um in height) larger than
   release 1.1's outline, 19,106 um2 against the 19,000 um2 goal, because
   the floorplan sizes the die for 54% of the synthesized area and release
-  1.3's netlist is 1.6% larger. The floorplan is to hold release 1.1's
-  168.48 x 112.32 um outline. Until then the goal stands in `tb/pending`.
+  1.3's netlist is 1.6% larger. Release 1.1's 168.48 x 112.32 um outline
+  would hold run dev14's cells at 57.2%, over the final check's 57%, so
+  the next run must hold the outline and take back area (the clock
+  balance's 170 extra trims, and 717 more synthesized cells). Until then
+  the goal stands in `tb/pending`.
 - Release 1.3 is not signed off. Run clean-6, the first clean-checkout
   `make signoff` of it (commit 344ac6e), was stopped in detailed routing
   after its clock balance put `scan_clk` at 384.9 ps on global routes. The
