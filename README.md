@@ -98,7 +98,14 @@ and their read-back. For release 1.2: specification 1.2 with its tests
 (the locked run fails on release 1.1's RTL and passes on the patched one),
 mutants and coverage of the patched RTL, the metal-only ECO with 0 cells
 added, moved, removed or resized, every unchanged net's wiring kept, and its
-own sign-off configuration with every own check.
+own sign-off configuration with every own check. For release 1.3:
+specification 1.2 folded into `rtl/` with the testbench of specification 1.2
+(fifteen runs and the four-state check passing); the power table of release
+1.2 and its generator; the histogram banks' port clock gates with their
+monitor runs on the RTL and the synthesized netlist, the floorplan check's
+test-enable rule, the trunk report's leaf-gate table and rules, each with
+a bad case; the power goal met in run dev14 (44.7 mW); the review rows
+PR-1 to PR-9.
 
 Open:
 
