@@ -39,8 +39,8 @@ proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
-# Leaf gates are the only ICGx1 cells. They stand inside a region's tree in
-# place of a tree level, so a walk passes through them like a buffer.
+# Leaf gates are the only ICGx1 cells. They stand inside a region's tree, so a
+# walk passes through them like a buffer.
 proc is_leaf_gate {inst} {
   return [string match ICGx1_* [[$inst getMaster] getName]]
 }
