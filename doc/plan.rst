@@ -477,8 +477,11 @@ latest sink of the domain (release 1.2)          283 ps    322 ps
 limit                                            350 ps    350 ps
 ===============================================  ========  ========
 
-The bank pins stay below the domain's latest sink, the ungated clk_core
-sinks, so the leaf gates do not move the insertion. The skew budget of 80
+By this budget the bank pins stay below the domain's latest sink, the
+ungated clk_core sinks. On global routes in run dev14 they were among their
+regions' latest sinks, so the clock balance brought the other leaves up to
+them with 170 more trims than in release 1.2, and ``scan_clk``'s insertion
+rose from 321.9 to 336.4 ps (record of release 1.3). The skew budget of 80
 ps holds as long as the bank pins land within the region's leaves, which
 the clock balance on global routes checks leaf by leaf.
 
