@@ -116,14 +116,18 @@ proc set_parasitics_and_layers {} {
 
 # An SDC command whose object query matches nothing only warns in OpenSTA.
 # The flow stops on it instead.
+# The log is the session's own, because the checks and their bad cases run
+# side by side in one build folder, and a shared log once carried a case's
+# miss into the main check's verdict (CI at commit cbd7e35).
 proc read_sdc_checked {sdc} {
-  set log [file join $::report_dir sdc_read.log]
+  set log [file join $::report_dir sdc_read_[pid].log]
   utl::teeFileBegin $log
   read_sdc $sdc
   utl::teeFileEnd
   set handle [open $log]
   set text [read $handle]
   close $handle
+  file delete $log
   set misses [regexp -all -inline -line {^.*(not found|matches nothing|no .* matched).*$} $text]
   if {[llength $misses]} {
     error "[llength $misses] SDC queries in $sdc match nothing:\n[join $misses \n]"
