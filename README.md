@@ -277,6 +277,7 @@ the clock tree and routing repeat exactly only at a fixed count.
 
 The test command is `make test`. CI (`.ci/run`) runs it with sign-off's
 lock, design, bench, mutant and coverage checks, and the flow through
-placement beside them, then the early sign-off on the placed database. From a clean clone with an empty HOME, the
-script took 15.1 minutes alone (commit d3453fc) and 19.0 minutes with run
-clean-5 beside it (commit 341732c).
+placement beside them with the leaf-gate runs, then the early sign-off on
+the placed database. From a clean clone with an empty HOME, the script took
+20.9 minutes alone at commit 12ea851, about a minute over the 20 minutes
+aimed at; the leaf-gate runs on the synthesized netlist added about four.
