@@ -280,4 +280,5 @@ lock, design, bench, mutant and coverage checks, and the flow through
 placement beside them with the leaf-gate runs, then the early sign-off on
 the placed database. From a clean clone with an empty HOME, the script took
 20.9 minutes alone at commit 12ea851, about a minute over the 20 minutes
-aimed at; the leaf-gate runs on the synthesized netlist added about four.
+aimed at. The leaf-gate runs are new in it, and their netlist build alone
+takes about 3.5 minutes (15.1 minutes at commit d3453fc, before them).
