@@ -131,6 +131,11 @@ Open:
   stage more than release 1.2's buffer, so the clock balance adds 251 trims
   to clk_core (81 in release 1.2) and `scan_clk`'s insertion rises to
   336.4 ps in run dev14.
+- The clock tree stage removes a buffer behind a root buffer with an
+  unguarded `remove_buffers [get_cells NAME]`, where the clock balance and
+  the scan legs first check that exactly one cell matches (an empty match
+  strips every buffer). The three places should share one guarded proc;
+  left until the stage next runs, since the change could not be run here.
 - Of the release 1.3 measures, only the banks' port gates were taken. Leaf
   gates on register banks, data gating of the pipeline, size and threshold
   recovery and clock-tree trims were sized from the power table and left
