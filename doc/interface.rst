@@ -7,8 +7,10 @@ Quadrille-HIST slice, in enough detail to verify the block from outside.
 configuration, 3 to 5 supported). Channel numbers run from 0 to
 ``CHANNELS-1``.
 
-This is specification 1.2, which release 1.2 implements. Releases 1.0 and 1.1
-implement specification 1.1, which differs in two points:
+This is specification 1.2. Release 1.2 implements it with each reset reaching
+the core one ``clk_core`` edge earlier, so that ``m_axis_tvalid`` falls and
+CLEARING and ABORTING end one edge sooner than given here. Releases 1.0 and
+1.1 implement specification 1.1, which differs in two points:
 
 * ``ID[7:0]`` reads 0x01.
 * A write to ``WALK_STEP`` or to a ``WALK_TABLE`` entry while a channel is in
@@ -101,6 +103,12 @@ Ports
 
 Every output is driven from a flop. In functional mode ``test_mode`` and
 ``scan_en`` must be 0, and ``scan_out`` carries no function.
+
+The figures of this note hold at the rated frequencies, with any phase
+between the clocks. Slower clocks keep the function. Each reset is then held
+for four periods of the slowest clock that it reaches, and events that arrive
+faster than one per ``clk_core`` cycle can fill the event FIFO. Those lost are
+counted in ``DROPPED``.
 
 Events
 ------
@@ -269,7 +277,8 @@ Channel states
      - meaning
    * - 0
      - CLEARING
-     - histogram being cleared after ``rst_core_n`` (128 core cycles)
+     - histogram being cleared after ``rst_core_n`` (128 core cycles, over at
+       most 133 core cycles after ``rst_core_n`` rises)
    * - 1
      - IDLE
      - ready to be configured and armed
@@ -284,7 +293,8 @@ Channel states
      - waiting for or in peak search, walk correction and record output
    * - 5
      - ABORTING
-     - histogram being cleared without records after ``rst_fe_n``
+     - histogram being cleared without records after ``rst_fe_n`` (128 core
+       cycles, over at most 132 core cycles after ``rst_fe_n`` falls)
 
 Frame protocol
 --------------
@@ -310,9 +320,11 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously inside the
-block. Each must be held low for at least 16 ns (four cycles of ``hclk``, the
-slowest clock that every reset reaches: two synchronizer stages, one cycle
-for the clock gates to open and one edge for the synchronous resets).
+block. Each must be held low for at least 16 ns, four cycles of ``hclk``, the
+slowest clock that every reset reaches. In ``hclk``, ``rst_core_n`` passes two
+synchronizer stages and the flop behind them, and the synchronous resets take
+it at the next edge. In ``clk_core`` the same path and one cycle for the clock
+gates to open take five cycles.
 
 .. list-table::
    :header-rows: 1
@@ -348,10 +360,16 @@ sampled earlier is ever taken. ``rst_core_n`` reaches ``clk_fe`` through the
 same two stages, but after it a channel can be armed only once CLEARING has
 ended. ``rst_ahb_n`` does not stop an armed channel from taking events.
 
-From the second ``hclk`` edge
-after ``rst_ahb_n`` falls, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 until
-the bus interface leaves reset. While ``rst_core_n`` is low
-``m_axis_tvalid`` is 0. A bus access that needs the core end (every register
+From the second ``hclk`` edge after ``rst_ahb_n`` falls, ``ahb_hreadyout`` is
+1 and ``ahb_hresp`` is 0 until the bus interface leaves reset, while no
+transfer is presented. Masters drive IDLE while the bus is in reset. A
+transfer in progress when ``rst_ahb_n`` falls, or sampled at the first
+``hclk`` edge after the fall, is abandoned and may or may not take effect. One
+sampled at a later edge gets the two-cycle ERROR and changes nothing.
+
+From the third ``clk_core`` edge after ``rst_core_n`` falls (the fourth when
+the fall meets an edge), ``m_axis_tvalid`` is 0, and a record taken before
+that edge is whole. A bus access that needs the core end (every register
 except ``ID``) gets ERROR while ``rst_core_n`` is active or has not yet been
 seen released by the bus side. ARM gets ERROR while any reset is active.
 
@@ -369,9 +387,10 @@ performed or refused it, so a following read sees its effect. Reads of
 reserved bits return 0. A write to a read-only register gets OKAY and changes
 nothing.
 
-For two ``hclk`` cycles after ``rst_ahb_n`` is released every access, ``ID``
-included, gets ERROR and changes nothing, because the release is still
-passing the bus side's reset synchronizer. While the bus side has not yet
+Every access whose address phase is sampled at the first or second rising
+``hclk`` edge after ``rst_ahb_n`` rises (also the third, when the release
+meets the first edge), ``ID`` included, gets ERROR and changes nothing,
+because the release is still passing the bus side's reset synchronizer. While the bus side has not yet
 seen ``rst_core_n`` released, every access other than ``ID`` gets ERROR.
 
 Registers
@@ -416,7 +435,8 @@ Channel registers, at 0x100 + 0x40 n for channel n:
    * - 0x00
      - ``CONTROL``
      - W
-     - [0] ARM, [1] STOP. Exactly one bit must be set, or ERROR. Reads 0.
+     - [0] ARM, [1] STOP, [31:2] ignored. Exactly one of ARM and STOP must be
+       set, or ERROR. Reads 0.
    * - 0x04
      - ``STATE``
      - R
@@ -471,6 +491,9 @@ Channel registers, at 0x100 + 0x40 n for channel n:
      - [15:0] class 2
 
 Reset values are 0. ``STATE`` reads 0 (CLEARING) right after ``rst_core_n``.
+After a frame aborted by ``rst_fe_n``, ``EVENT_COUNT``, ``OUT_OF_RANGE``,
+``SAT_TOT3`` and ``DROPPED`` hold what the frame had counted when the reset
+arrived, until the next ARM.
 ``DROPPED`` is updated when the frame's last event reaches the core; the
 block takes one event per core cycle, twice the peak event rate, so it stays
 0 in normal use.

@@ -134,11 +134,11 @@ the ports is given in Quadrille-HIST interface, section Frame protocol.
   nothing. A frame runs on the values it was armed with.
 
 The configuration registers are held on the core side, in the readout region,
-and reset there by ``rst_core_n`` or by ``config_reset``, which is
-``rst_ahb_n`` synchronized into clk_core and delayed by one more core flop.
-The ARM decision reads the same flop, so the ARM and the reset of the
-configuration are decided in one clock domain from one clean signal. An ARM
-accepted on edge E0 saw ``config_reset`` low, so the registers cannot be
+and reset there by ``rst_core_n`` or by ``ahb_reset_core``, the flop behind
+``rst_ahb_n``'s clk_core synchronizer. The ARM decision reads the same flop,
+so the ARM and the reset of the configuration are decided in one clock
+domain from one clean signal. An ARM accepted on edge E0 saw
+``ahb_reset_core`` low, so the registers cannot be
 cleared on E0. The channel copies them on E1, the earliest edge on which a
 later reset can clear them, so the copy holds only old values. A reset seen
 before E0 refuses the ARM. The synchronizer output itself rises part way
@@ -171,6 +171,17 @@ ASAP7 scan flop has an asynchronous reset. A reset of one domain resets both
 ends of every crossing of that domain, and is synchronized into the other
 domain for that purpose.
 
+A synchronizer output rises through the asynchronous set of its flops, at any
+point in the cycle. Flops that decide on it would each take the edge at which
+it arrives differently, and a channel could land between ARMED and ABORTING
+or a waiting bus access end OKAY. So in clk_core, and for ``rst_core_n`` in
+hclk, one plain flop reads each synchronizer output and the rest of the block
+reads only that flop (``core_reset``, ``fe_reset_core``, ``ahb_reset_core``,
+``core_reset_ahb``). ``ahb_reset`` and ``fe_reset`` are used raw: they only
+reset the flops they reach and hold the clk_fe gates open, and
+``reset_held`` alone takes ``ahb_reset`` as data. The channel state codes 6
+and 7 are unused and lead to ABORTING, which clears.
+
 ``rst_core_n``
    Resets every clk_core flop that has a reset, and through clk_fe the FIFO
    write ends and the capture registers. Synchronized into hclk, it makes the
@@ -202,10 +213,13 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 A reset input is held until the last flop it reaches has taken it. In each
-clock it reaches, that is two synchronizer stages, one cycle for the gate
-enable to open the gate, and one edge on which the synchronous resets act::
+clock it reaches, that is two synchronizer stages, the flop behind them where
+there is one, one cycle for a gate enable to open its gate, and one edge on
+which the synchronous resets act. That is five cycles in clk_core (2 + 1 + 1
++ 1) and four in clk_fe (2 + 1 + 1) and hclk (2 + 1 + 1 for ``rst_core_n``,
+which has no gate there), so the slowest clock sets the length::
 
-    t_min = (2 + 1 + 1) x T_slowest
+    t_min = 4 x T_slowest
 
 ================  =========================  ============  ===============================
 reset             clocks reached             slowest       minimum

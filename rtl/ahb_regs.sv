@@ -24,7 +24,6 @@ module ahb_regs #(
   input  logic                       clk_core_readout,
   input  logic                       core_reset,
   input  logic                       ahb_reset_core,
-  input  logic                       config_reset,         // ahb_reset_core one cycle later
   input  logic                       fe_reset_core,
   output logic                       request_pending,      // gate enable term of clk_core_readout
 
@@ -323,7 +322,7 @@ module ahb_regs #(
       case (register)
         REG_CONTROL: begin
           if (write) begin
-            arm_command   = write_data[1:0] == 2'b01 && selected_idle && !fe_reset_core && !config_reset;
+            arm_command   = write_data[1:0] == 2'b01 && selected_idle && !fe_reset_core && !ahb_reset_core;
             stop_command  = write_data[1:0] == 2'b10 && selected_state == STATE_ARMED;
             execute_error = !arm_command && !stop_command;
           end
@@ -441,14 +440,14 @@ module ahb_regs #(
   end
 
   // CONFIGURATION REGISTERS
-  // rst_ahb_n clears these through config_reset, the flop that also refuses ARM. An ARM accepted on
-  // core edge E0 saw config_reset low before E0, so the registers keep their values through E0, and
+  // rst_ahb_n clears these through ahb_reset_core, the flop that also refuses ARM. An ARM accepted on
+  // core edge E0 saw ahb_reset_core low before E0, so the registers keep their values through E0, and
   // no write can meet them there because the handshake is busy with the ARM. The channel copies them
   // on E1 (config_load), which is the earliest edge on which a reset seen after E0 can clear them,
   // so the copy holds only old values. A reset seen before E0 refuses the ARM. The direct
   // rst_core_n is safe here because it also resets the channel and its copy on E1.
   always_ff @(posedge clk_core_readout) begin
-    if (core_reset || config_reset) begin
+    if (core_reset || ahb_reset_core) begin
       range_start <= '0;
       bin_shift   <= '0;
       weights     <= '0;

@@ -42,7 +42,8 @@ module channel_ctrl (
       DRAINING: if (fe_reset_core) next_state = ABORTING;
                 else if (frame_end) next_state = READOUT;
       READOUT:  if (readout_done) next_state = IDLE;
-      default:  if (clear_done) next_state = IDLE;
+      ABORTING: if (clear_done) next_state = IDLE;
+      default:  next_state = ABORTING;   // unused codes clear through ABORTING
     endcase
   end
 

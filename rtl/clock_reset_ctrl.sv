@@ -24,7 +24,6 @@ module clock_reset_ctrl #(
   output logic                     core_reset,
   output logic                     fe_reset_core,
   output logic                     ahb_reset_core,
-  output logic                     config_reset,   // ahb_reset_core one cycle later
   output logic                     fe_reset,       // rst_fe_n or rst_core_n, in clk_fe
   output logic                     ahb_reset,
   output logic                     core_reset_ahb,
@@ -75,37 +74,46 @@ module clock_reset_ctrl #(
   );
 
   // RESET SYNCHRONIZERS
-  logic fe_reset_fe;
-  logic core_reset_fe;
+  // A synchronizer output rises through the asynchronous set of its flops, at any point in the
+  // cycle. In clk_core and for rst_core_n in hclk, each one is read by a single flop, and the block
+  // reads only that flop, so every flop that decides on a reset takes it at the same edge. ahb_reset
+  // and fe_reset stay raw and keep their edges at the ports. They only reset the flops they reach
+  // and hold open the clk_fe gates, and reset_held alone takes ahb_reset as data.
+  logic core_reset_sync;
+  logic fe_reset_core_sync;
+  logic ahb_reset_core_sync;
+  logic fe_reset_fe_sync;
+  logic core_reset_fe_sync;
+  logic core_reset_ahb_sync;
 
   reset_sync u_core_reset (
     .clk           (clk_core_root),
     .reset_n_async (rst_core_n),
-    .reset         (core_reset)
+    .reset         (core_reset_sync)
   );
 
   reset_sync u_fe_reset_core (
     .clk           (clk_core_root),
     .reset_n_async (rst_fe_n),
-    .reset         (fe_reset_core)
+    .reset         (fe_reset_core_sync)
   );
 
   reset_sync u_ahb_reset_core (
     .clk           (clk_core_root),
     .reset_n_async (rst_ahb_n),
-    .reset         (ahb_reset_core)
+    .reset         (ahb_reset_core_sync)
   );
 
   reset_sync u_fe_reset_fe (
     .clk           (clk_fe_root),
     .reset_n_async (rst_fe_n),
-    .reset         (fe_reset_fe)
+    .reset         (fe_reset_fe_sync)
   );
 
   reset_sync u_core_reset_fe (
     .clk           (clk_fe_root),
     .reset_n_async (rst_core_n),
-    .reset         (core_reset_fe)
+    .reset         (core_reset_fe_sync)
   );
 
   reset_sync u_ahb_reset (
@@ -117,17 +125,20 @@ module clock_reset_ctrl #(
   reset_sync u_core_reset_ahb (
     .clk           (hclk_root),
     .reset_n_async (rst_core_n),
-    .reset         (core_reset_ahb)
+    .reset         (core_reset_ahb_sync)
   );
 
-  assign fe_reset = fe_reset_fe | core_reset_fe;
-
-  // The configuration registers and the ARM check take rst_ahb_n one cycle late from this flop.
-  // The synchronizer output rises at any point in the cycle, and the two must agree on the edge
-  // at which the reset arrived.
   always_ff @(posedge clk_core_root) begin
-    config_reset <= ahb_reset_core;
+    core_reset     <= core_reset_sync;
+    fe_reset_core  <= fe_reset_core_sync;
+    ahb_reset_core <= ahb_reset_core_sync;
   end
+
+  always_ff @(posedge hclk_root) begin
+    core_reset_ahb <= core_reset_ahb_sync;
+  end
+
+  assign fe_reset = fe_reset_fe_sync | core_reset_fe_sync;
 
   logic fifo_reset_core;
 
@@ -196,8 +207,7 @@ module clock_reset_ctrl #(
                         | readout_busy
                         | request_pending
                         | core_reset
-                        | ahb_reset_core
-                        | config_reset;
+                        | ahb_reset_core;
 
   assign output_enable = output_busy
                        | core_reset;

@@ -58,7 +58,6 @@ module quadrille_hist #(
   logic                      core_reset;
   logic                      fe_reset_core;
   logic                      ahb_reset_core;
-  logic                      config_reset;
   logic                      fe_reset;
   logic                      ahb_reset;
   logic                      core_reset_ahb;
@@ -125,7 +124,6 @@ module quadrille_hist #(
     .core_reset              (core_reset),
     .fe_reset_core           (fe_reset_core),
     .ahb_reset_core          (ahb_reset_core),
-    .config_reset            (config_reset),
     .fe_reset                (fe_reset),
     .ahb_reset               (ahb_reset),
     .core_reset_ahb          (core_reset_ahb),
@@ -361,7 +359,6 @@ module quadrille_hist #(
     .clk_core_readout   (clk_core_readout),
     .core_reset         (core_reset),
     .ahb_reset_core     (ahb_reset_core),
-    .config_reset       (config_reset),
     .fe_reset_core      (fe_reset_core),
     .request_pending    (request_pending),
     .channel_state      (channel_state),

@@ -56,20 +56,20 @@ reason = "event FIFO pointers in Gray code (the top bit of the binary write poin
 [[crossing]]
 scheme = "reset"
 from = ["rst_fe_n"]
-to = ["channel[*].u_channel.fe_reset_core", "u_clock_reset_ctrl.fe_reset_fe", "u_clock_reset_ctrl.u_fe_reset_core.first_stage", "u_clock_reset_ctrl.u_fe_reset_fe.first_stage"]
-reason = "asserted asynchronously and released through a synchronizer in clk_fe and in clk_core"
+to = ["u_clock_reset_ctrl.fe_reset_core_sync", "u_clock_reset_ctrl.fe_reset_fe_sync", "u_clock_reset_ctrl.u_fe_reset_core.first_stage", "u_clock_reset_ctrl.u_fe_reset_fe.first_stage"]
+reason = "asserted asynchronously and released through a synchronizer in clk_fe and in clk_core; in clk_core one flop behind the synchronizer is the only reader, so every decision on the reset sees it at one edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["channel[*].u_channel.core_reset", "core_reset_ahb", "u_clock_reset_ctrl.core_reset_fe", "u_clock_reset_ctrl.u_core_reset.first_stage", "u_clock_reset_ctrl.u_core_reset_ahb.first_stage", "u_clock_reset_ctrl.u_core_reset_fe.first_stage"]
-reason = "asserted asynchronously and released through a synchronizer in each of the three clocks"
+to = ["u_clock_reset_ctrl.core_reset_sync", "u_clock_reset_ctrl.core_reset_ahb_sync", "u_clock_reset_ctrl.core_reset_fe_sync", "u_clock_reset_ctrl.u_core_reset.first_stage", "u_clock_reset_ctrl.u_core_reset_ahb.first_stage", "u_clock_reset_ctrl.u_core_reset_fe.first_stage"]
+reason = "asserted asynchronously and released through a synchronizer in each of the three clocks; in clk_core and in hclk one flop behind the synchronizer is the only reader, so every decision on the reset sees it at one edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ahb_n"]
-to = ["ahb_reset", "ahb_reset_core", "u_clock_reset_ctrl.u_ahb_reset.first_stage", "u_clock_reset_ctrl.u_ahb_reset_core.first_stage"]
-reason = "asserted asynchronously and released through a synchronizer in hclk and in clk_core"
+to = ["ahb_reset", "u_clock_reset_ctrl.ahb_reset_core_sync", "u_clock_reset_ctrl.u_ahb_reset.first_stage", "u_clock_reset_ctrl.u_ahb_reset_core.first_stage"]
+reason = "asserted asynchronously and released through a synchronizer in hclk and in clk_core; in clk_core one flop behind the synchronizer is the only reader, and in hclk the synchronizer output is the synchronous reset of the bus interface"
 
 [[crossing]]
 scheme = "qualified"
@@ -84,7 +84,7 @@ reason = "register response held in clk_core until the next request; hclk takes 
 [[crossing]]
 scheme = "qualified"
 from = ["channel[*].u_channel.u_event_fifo.g_entry[*].entry_word"]
-reason = "event FIFO words, written in clk_fe one cycle before the Gray write pointer moves and read in clk_core only below the synchronized write pointer"
+reason = "event FIFO words: the write_enable that opens an entry's clock gate also advances the Gray write pointer, so the word and the pointer change on the same clk_fe edge; clk_core reads a word only below the write pointer after its two synchronizer flops, and the clk_fe to clk_core paths are bounded at 1 ns"
 
 # POWER
 # The sustained-load window of the workload run gives the power for IR drop.
