@@ -26,21 +26,15 @@ proc snap {value pitch} {
 }
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the planned
-# utilization, and the die around it has the planned aspect ratio.
+# The outline is the one frozen at RTL freeze, sized then for the synthesized
+# cells and the macros at the planned utilization, with the planned aspect
+# ratio. The rows fill the core between equal margins.
+set die_width [expr {$aspect_ratio * $die_height}]
+set core_height [expr {round(floor(($die_height - 2 * $core_margin) / (2 * $row_height) + 1e-6)) * 2 * $row_height}]
+set core_width [snap [expr {$die_width - 2 * $core_margin}] $site_width]
 set area [area_sums]
 set cell_area [dict get $area cell]
 set macro_area [dict get $area macro]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-
-# Die height h from (aspect * h - 2 margin) * (h - 2 margin) = core area
-set b [expr {2 * $core_margin * ($aspect_ratio + 1)}]
-set c [expr {4 * $core_margin * $core_margin - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4 * $aspect_ratio * $c)) / (2 * $aspect_ratio)}]
-set core_height [expr {round(ceil(($die_height - 2 * $core_margin) / (2 * $row_height) - 1e-6)) * 2 * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set die_width [expr {$aspect_ratio * $die_height}]
-set core_width [snap [expr {$die_width - 2 * $core_margin}] $site_width]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

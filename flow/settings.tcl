@@ -32,6 +32,7 @@ set synth_abc_script abc_speed
 # FLOORPLAN
 set aspect_ratio 1.5
 set target_utilization 0.54
+set die_height 112.32                 ;# frozen outline, 168.48 x 112.32 um
 set core_margin 3.24
 set macro_halo 1.0
 set pin_edge_channel 5.0
