@@ -176,6 +176,26 @@ power-table-bad:
 leaf-gates: $(BUILD)/1_synth.v
 	tb/leaf_gates.sh $(BUILD)/1_synth.v
 
+# RESET SPLIT
+# Each synchronizer output of a generic gate-level netlist reaches part of its
+# readers 30 ps late while a reset falls across a clock edge in 4 ps steps,
+# then the same with the flop behind each synchronizer taken out of a copy of
+# the RTL, which must fail.
+.PHONY: reset-split
+reset-split:
+	tb/reset_split.sh
+	@mkdir -p $(LOGS)
+	@rm -rf $(BUILD)/reset_split_case && mkdir -p $(BUILD)/reset_split_case && cp -r rtl $(BUILD)/reset_split_case/
+	@sed -i -f tests/cases/reset_split_raw.sed $(BUILD)/reset_split_case/rtl/clock_reset_ctrl.sv
+	@log=$(LOGS)/reset_split_case.log; \
+	if TB_OUT=$(BUILD)/reset_split_case/run tb/reset_split.sh $(BUILD)/reset_split_case/rtl > $$log 2>&1; then \
+	  echo "tests/cases/reset_split_raw.sed: accepted, but it reads the synchronizers raw"; exit 1; \
+	elif grep -q '^  case [12]: .* steps, first' $$log; then \
+	  echo "tests/cases/reset_split_raw.sed: rejected ($$(grep -m1 '^  case [12]:' $$log | cut -c1-150))"; \
+	else \
+	  echo "tests/cases/reset_split_raw.sed: rejected, but no step failed"; tail -5 $$log; exit 1; \
+	fi
+
 early: $(BUILD)/4_place.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) --early $(BUILD)/4_place.odb
 
@@ -199,6 +219,7 @@ signoff: $(BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml -D build=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory power-table power-table-bad || status=1; \
 	tb/run.sh || status=1; \
+	$(MAKE) --no-print-directory reset-split || status=1; \
 	$(MAKE) --no-print-directory trunk-report || status=1; \
 	$(MAKE) --no-print-directory idle-ratio || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \

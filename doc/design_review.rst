@@ -6,7 +6,8 @@ DR rows from the review of the plan before design work, SR rows from the
 second review of the revised design, RR rows from the review of release 1.0,
 ER rows from the reviews of the functional ECO, first planned on release
 1.0 and made on release 1.1's spares as release 1.2, and PR rows from the
-reviews of the power recovery of release 1.3. The fix is in
+reviews of the power recovery of release 1.3, and RS rows from gate-level
+simulations of resets that arrive inside a flop's setup window. The fix is in
 Quadrille-HIST design plan unless the row gives a reason for none. A run named ``test=NAME`` is a run of
 the top-level testbench, and the other runs are flow or sign-off reports.
 
@@ -179,4 +180,37 @@ PR-9    Measures on register banks lower the standard   low       The idle ratio
         cells' power under load more than their idle              measure, and a measure that breaks it is        release 1.3 run
         power, so a 15% idle ratio that held in                   dropped.
         release 1.2 can fail.
+RS-1    ``rst_fe_n`` falls 20 ps before a clk_core      high      One flop reads each clk_core synchronizer       reset split sweep
+        edge while channel 0 is ARMED. The raw                    output, and the channel state, the ARM          (rst_fe_n case) on the
+        ``fe_reset_core`` reaches the three state                 refusal, the FIFO read end and the gate         generic netlist
+        flops at different times, and the state                   enables read only that flop. The unused codes
+        register takes 6. The channel waits for a                 6 and 7 lead to ABORTING.
+        ``clear_done`` that never comes, STATE reads
+        6 and ARM gets ERROR until ``rst_core_n``.
+        A split to READOUT sends the aborted frame's
+        records.
+RS-2    ``rst_core_n`` falls 20 ps before an hclk       high      One hclk flop reads the ``rst_core_n``          reset split sweep
+        edge while a read of ``EVENT_COUNT`` waits.               synchronizer, and the bus state machine and     (rst_core_n case) on
+        ``bus_state`` takes BUS_ERROR_FIRST but                   the request toggle read only that flop.         the generic netlist
+        ``ahb_hresp`` stays 0, and the read ends OKAY
+        with the previous read's data.
+RS-3    ``rst_core_n`` falls so that its raw           medium    The stream's flops take ``core_reset`` from     reasoning on the RTL;
+        synchronizer output rises inside the setup                the one clk_core flop, so they agree on the     the sweep's netlist
+        window of the stream output. ``m_axis_tvalid``            edge.                                           shows one reader of
+        keeps 1 while the record flops clear, and a                                                               each clk_core
+        valid beat carries a cleared record for one                                                               synchronizer output
+        cycle.
+RS-4    ``rst_ahb_n`` falls while the register          medium    The core end of the handshake and the           reasoning on the RTL;
+        handshake is idle. The raw ``ahb_reset_core``             configuration registers both take               the sweep's netlist
+        clears the request synchronizer before the                ``ahb_reset_core`` from one flop.               shows one reader of
+        acknowledge toggle, the core sees a request                                                               each clk_core
+        for a cycle and repeats the last access (a                                                                synchronizer output
+        ``STATUS`` write can clear FRAME_DONE).
+RS-5    With the flop behind ``rst_core_n``'s hclk      high      The core's response registers keep their        reset split sweep
+        synchronizer, the bus side acts on the reset              value through a reset, so an acknowledge that   (rst_core_n case, fall
+        from the second hclk edge after the fall. A               reaches the bus side at the first edge after    at the second edge)
+        read whose acknowledge reaches it at the                  the fall ends with its own result.
+        first ends OKAY, but the core's reset has
+        already cleared the response: a RANGE_START
+        read returns 0.
 ======  ==============================================  ========  ==============================================  ======================

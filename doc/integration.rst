@@ -102,11 +102,21 @@ reset           clocks reached             minimum low
 ``rst_ahb_n``   hclk, clk_core             16 ns
 ==============  =========================  ==============
 
-The minimum is four cycles of the slowest clock that a reset reaches: two
-synchronizer stages, one cycle for the clock gates to open and one edge for
-the synchronous resets. ``rst_fe_n`` would need 8 ns, and 16 ns is specified
-for all three. After ``rst_core_n`` every channel clears its histogram
-(state CLEARING, 128 core cycles) before it can be armed.
+The minimum is four cycles of the slowest clock that a reset reaches
+(Quadrille-HIST design plan, section Minimum reset length). ``rst_fe_n``
+would need 8 ns, and 16 ns is specified for all three. After ``rst_core_n``
+every channel clears its histogram (state CLEARING, 128 core cycles) before
+it can be armed.
+
+In release 1.2 a reset whose synchronizer output rises inside the setup
+window of the core flops that decide on it can split their decision. A
+channel that is ARMED or DRAINING at the fall of ``rst_fe_n`` can then stay
+in an unused state until ``rst_core_n`` or send the aborted frame's
+records, and an access that waits for the core end at the fall of
+``rst_core_n`` can end OKAY with the previous read's data. Systems on
+release 1.2 should stop every channel and let it reach IDLE before they
+assert ``rst_fe_n``, and keep the bus idle while they assert
+``rst_core_n``. Release 1.3 reads each such synchronizer through one flop.
 
 Inside the block each reset pin is bounded by a 1 ns maximum delay to its
 synchronizers, with no hold check. The top should treat the resets as

@@ -369,9 +369,14 @@ sampled at a later edge gets the two-cycle ERROR and changes nothing.
 
 From the third ``clk_core`` edge after ``rst_core_n`` falls (the fourth when
 the fall meets an edge), ``m_axis_tvalid`` is 0, and a record taken before
-that edge is whole. A bus access that needs the core end (every register
-except ``ID``) gets ERROR while ``rst_core_n`` is active or has not yet been
-seen released by the bus side. ARM gets ERROR while any reset is active.
+that edge is whole.
+
+A bus access that needs the core end (every register except ``ID``) gets
+ERROR while ``rst_core_n`` is active or has not yet been seen released by the
+bus side. The bus side sees the fall at the second ``hclk`` edge after it
+(the third when the fall meets an edge). An access that ends at an earlier
+edge was performed before the fall and ends with its own response. ARM gets
+ERROR while any reset is active.
 
 Bus interface
 -------------

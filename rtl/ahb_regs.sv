@@ -380,12 +380,13 @@ module ahb_regs #(
   assign table_locked     = any_readout;
 
   // handshake and response
+  // The response keeps its value through a reset. The bus side acts on rst_core_n from the second
+  // hclk edge after the fall, and an acknowledge that reaches it at the first was sent before the
+  // fall, so that access ends with its own result.
   always_ff @(posedge clk_core_readout) begin
     if (handshake_reset) begin
       core_state         <= CORE_IDLE;
       acknowledge_toggle <= 1'b0;
-      response_error     <= 1'b0;
-      response_data      <= '0;
     end else begin
       case (core_state)
         CORE_IDLE: begin
