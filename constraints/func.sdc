@@ -107,6 +107,11 @@ if {$merged} {
   set_input_delay {*}$scan_clock -min 0 -add_delay $tester_inputs
   set_output_delay {*}$scan_clock -max 3000 -add_delay [all_outputs]
   set_output_delay {*}$scan_clock -min 0 -add_delay [all_outputs]
+
+  # In run dev15 the scan-in path of chain 5 finished 2.4 ps short of hold
+  # at FF in shift, against the flow's 15 ps margin on global routes, so the
+  # flow takes the scan inputs 30 ps early.
+  set_input_delay {*}$scan_clock -min -30 -add_delay [get_ports {scan_in[*]}]
 }
 
 # RESETS

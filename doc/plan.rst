@@ -552,11 +552,12 @@ first synthesis, 5 channels     5,514 um²   8,703 um²   155 um    104 um
 same, scan flops swapped in     6,135 um²   9,324 um²   161 um    107 um
 ==============================  ==========  ==========  ========  ========
 
-The flow sizes the core from the netlist after the scan swap, because the
-scan flops are 10% larger and would otherwise push utilization three points
-above the plan. The core rounds up to whole rows and sites and the taps add
-area, so the built core is 162.8 x 106.4 um inside a 169.3 x 112.9 um die
-(run place-5ch-scan, 53.9% utilized).
+The outline was sized from the netlist after the scan swap, because the scan
+flops are 10% larger and would otherwise push utilization three points above
+the plan, and it is frozen since RTL freeze at 168.48 x 112.32 um (18,924
+um²). The core stands eight rows (2.16 um) inside it, 164.16 x 108.00 um,
+which leaves the edge pins their escape. The larger netlist of release 1.3
+fills it to 52.4% at the floorplan.
 
 ::
 

@@ -33,7 +33,9 @@ set synth_abc_script abc_speed
 set aspect_ratio 1.5
 set target_utilization 0.54
 set die_height 112.32                 ;# frozen outline, 168.48 x 112.32 um
-set core_margin 3.24
+# Eight rows between core and die leave the edge pins their escape, and give
+# the frozen outline's core 3.4% more area than the first twelve rows did.
+set core_margin 2.16
 set macro_halo 1.0
 set pin_edge_channel 5.0
 set tap_distance 25
