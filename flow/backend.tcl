@@ -305,6 +305,16 @@ proc scan_width {spans clock} {
   return [expr {$high - $low}]
 }
 
+# One buffer out by its instance. An empty or unmatched argument makes
+# remove_buffers strip every buffer of the design, the clock trees too.
+proc remove_one_buffer {inst} {
+  set cells [get_cells [$inst getName]]
+  if {[llength $cells] != 1} {
+    error "buffer [$inst getName] not found"
+  }
+  remove_buffers $cells
+}
+
 # One alignment pass: each leg gets or loses as many buffers of the given
 # delay as its latest sink lies from its place in the window, rounded up from
 # a fraction of bias. Buffers go out through remove_buffers, one named
@@ -342,13 +352,8 @@ proc align_scan_legs {cell step bias} {
       $buffer setDoNotTouch 1
     }
     foreach buffer [lrange [scan_leg_chain $iterm] 0 [expr {-$count - 1}]] {
-      # an empty argument would strip every buffer of the design
-      set cells [get_cells [$buffer getName]]
-      if {[llength $cells] != 1} {
-        error "scan leg buffer [$buffer getName] not found"
-      }
       $buffer setDoNotTouch 0
-      remove_buffers $cells
+      remove_one_buffer $buffer
     }
     if {$count} {
       dict set changes $clock $count

@@ -169,12 +169,7 @@ foreach clock $balanced_clocks {
   if {[llength $removals]} {
     global_route -start_incremental
     foreach buffer $removals {
-      # an empty argument would strip every buffer of the design
-      set cells [get_cells [$buffer getName]]
-      if {[llength $cells] != 1} {
-        error "trim buffer [$buffer getName] not found"
-      }
-      remove_buffers $cells
+      remove_one_buffer $buffer
     }
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/6_congestion_untrim_$clock.rpt

@@ -144,7 +144,7 @@ foreach {clock root_name} $clock_roots {
       set inst [$load getInst]
       if {![$load isOutputSignal] && [string match wire* [$inst getName]] && [is_clock_buffer $inst]} {
         puts "buffer [$inst getName] behind [$root_buffer_inst getName] removed"
-        remove_buffers [get_cells [$inst getName]]
+        remove_one_buffer $inst
       }
     }
   }
