@@ -517,6 +517,8 @@ proc repair_clock_slew {bar split_buffer} {
   set many_loads 8
   set actions {}
   set new_nets {}
+  set moves {}
+  set swaps {}
   foreach entry [slow_clock_nets $bar] {
     lassign $entry net slew
     set driver [[$net getFirstOutput] getInst]
@@ -563,15 +565,26 @@ proc repair_clock_slew {bar split_buffer} {
       }
       lappend actions "$label halved"
     } elseif {$distance > $move_distance} {
-      $driver setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
-      $driver setPlacementStatus PLACED
+      lappend moves [list $driver [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]]
       lappend actions "$label driver moved"
     } elseif {[$driver getMaster] ne $largest} {
       lappend actions "$label [[$driver getMaster] getName] grown"
-      $driver swapMaster $largest
+      lappend swaps $driver
     } else {
       lappend actions "$label left"
     }
+  }
+
+  # Moves and swaps edit the database directly, and the parasitics of their
+  # nets stay stale until the next estimate. A buffer insertion after them in
+  # the same pass stopped with EST-0104 in run clean-7, so they come last.
+  foreach move $moves {
+    lassign $move driver x y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+  }
+  foreach driver $swaps {
+    $driver swapMaster $largest
   }
   return [dict create actions $actions nets $new_nets]
 }
