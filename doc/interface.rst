@@ -395,8 +395,9 @@ nothing.
 Every access whose address phase is sampled at the first or second rising
 ``hclk`` edge after ``rst_ahb_n`` rises (also the third, when the release
 meets the first edge), ``ID`` included, gets ERROR and changes nothing,
-because the release is still passing the bus side's reset synchronizer. While the bus side has not yet
-seen ``rst_core_n`` released, every access other than ``ID`` gets ERROR.
+because the release is still passing the bus side's reset synchronizer.
+While the bus side has not yet seen ``rst_core_n`` released, every access
+other than ``ID`` gets ERROR.
 
 Registers
 ---------

@@ -8,9 +8,11 @@ at most 80.0 mW at TT (sign-off's ``power_mw``), and we aimed at 76.6 mW.
 This record covers the power table of release 1.2, the one measure that it
 justified, the clock-tree runs that placed the new gates (run dev13), run
 clean-6, the first clean-checkout ``make signoff`` of the release, stopped
-in routing, and run dev14, which carried the fixes that followed to a
-finished layout (picture ``layout-dev14.png`` beside this record). Release
-1.3 is not signed off.
+in routing, run dev14, which carried the fixes that followed to a finished
+layout (picture ``layout-dev14.png`` beside this record), run dev15 on the
+frozen outline, run exp1 on two area measures, the reset change and its
+sweep, run clean-7, stopped in routing, and run clean-8, the
+clean-checkout ``make signoff`` on which release 1.3 is signed off.
 
 Power of release 1.2
 --------------------
@@ -259,39 +261,250 @@ electrical, routing, DRC, LVS, IR drop and power. The power goal is met at
 Power after
 -----------
 
-``make power-table`` on run dev14's sign-off (44.721 mW, equal to sign-off's
-``power_mw``), against release 1.2 (run clean-5), mW at TT over the
-workload window:
+``make power-table`` on the sign-offs of runs dev14 and clean-8 (each equal
+to its sign-off ``power_mw``), against release 1.2 (run clean-5), mW at TT
+over the workload window:
 
-=======================  ===========  =========  ==========
-group                    release 1.2  run dev14  difference
-=======================  ===========  =========  ==========
-clock network            5.243        5.309      +0.066
-register clock pins      2.969        2.969      0.000
-register data            0.932        0.920      -0.012
-combinational            3.554        3.626      +0.072
-histogram banks          68.905       28.369     -40.536
-(of it, their clocks)    53.878       13.341     -40.537
-other SRAMs              1.600        1.600      0.000
-leakage                  1.918        1.927      +0.009
-total                    85.122       44.721     -40.401
-=======================  ===========  =========  ==========
+=======================  ===========  =========  ===========  ==========
+group                    release 1.2  run dev14  run clean-8  difference
+=======================  ===========  =========  ===========  ==========
+clock network            5.243        5.309      4.968        -0.275
+register clock pins      2.969        2.969      2.972        +0.003
+register data            0.932        0.920      0.938        +0.006
+combinational            3.554        3.626      3.555        +0.001
+histogram banks          68.905       28.369     28.368       -40.537
+(of it, their clocks)    53.878       13.341     13.341       -40.537
+other SRAMs              1.600        1.600      1.600        0.000
+leakage                  1.918        1.927      1.922        +0.004
+total                    85.122       44.721     44.323       -40.799
+=======================  ===========  =========  ===========  ==========
 
-By region each channel falls from 16.0 to 16.2 mW to 7.9 to 8.1 mW, its
+The difference is run clean-8's against release 1.2. By region each
+channel falls from 16.0 to 16.2 mW to 7.9 to 8.1 mW, its
 banks from 13.8 to 5.6 to 5.7 mW; the other regions stay within 0.05 mW.
 The port gates were expected to save about 40 mW (three quarters of
 53.8 mW) and saved 40.5 mW of the banks' clock energy, which leaves a port
-clocked in 24.8% of the window's cycles on average. The gates, their pin
-buffers and the extra trims add 0.07 mW to the clock network.
+clocked in 24.8% of the window's cycles on average. In run dev14 the gates,
+their pin buffers and the extra trims added 0.07 mW to the clock network.
+Run clean-8's balance needed 101 trims where run dev14's needed 251 in
+clk_core alone, and its clock network takes 0.28 mW less than release
+1.2's.
+
+Run dev15: the frozen outline
+-----------------------------
+
+Run dev15 built the working tree of commit 1bfaa73 with the outline held at
+release 1.1's 168.48 x 112.32 um (the change of commit ea01e2b), from an
+empty build folder on twelve threads: synthesis 70 s, floorplan 14 s, grid
+32 s, placement 151 s, clock tree 180 s, routing 2,004 s and finish 89 s.
+Its RTL is that of 1bfaa73, before the reset change below. The floorplan
+put the cells and macros at 54.4% of the 162.0 x 105.84 um core, placement
+at 54.7% and the finished layout at 57.3% (cells, taps and macros), over
+the final check's 57%. The finished database by group of cells (a probe on
+``6_route.odb``):
+
+=====================  ======  =========
+group                  cells   area, um2
+=====================  ======  =========
+logic                  35,751  3,536.3
+flops                  6,741   2,457.3
+clock tree             1,170   229.9
+of it, dummy loads     275     36.3
+taps and end caps      4,272   124.6
+hold buffers (BUFx2)   1,616   117.8
+repair buffers         620     63.2
+spare cells            543     56.3
+balance trims          317     32.4
+clock gates            72      19.7
+macros                 14      3,188.8
+=====================  ======  =========
+
+Sign-off of its finished database (``signoff run`` from the working tree of
+244c65f, whose crossing configuration names the new reset flops): the die
+area goal passed at 18,924 um2, setup +9.5 ps at SS, power 45.125 mW, DRC,
+LVS, IR drop, clocks and electrical passed; hold failed in shift at FF by
+2.4 ps, on ``scan_in[5]`` to the first flop of chain 5, against the flow's
+15 ps margin on global routes. Crossings and the RTL comparison failed, as
+expected of a netlist that predates the reset change.
+
+Run exp1 (stopped): no dummy loads, hold cells
+-----------------------------------------------
+
+Run exp1 rebuilt the clock tree and routing on run dev15's placement with
+two area measures: ``clock_tree_synthesis -dont_use_dummy_load`` and the
+kit's HBxp67 hold cells freed for hold repair alone. At the clock tree
+stage the hold repair took 586 HB4xp67 cells (59.8 um2) where run dev15
+took 980 BUFx2 (71.4 um2), and the tree lost its 275 dummy loads: 0.25
+points of utilization together. On global routes the tree without dummy
+loads came out 30 ps later at its latest sink (SS 237.6 to 346.5 ps, skew
+108.9 ps, with one leaf net left at 227 ps of slew), and the balance then
+put 790 trims into clk_core and left it at 297.9 to 398.9 ps::
+
+    clk_core before trims  SS 237.6..346.5 skew 108.9  FF 152.1..227.4 skew 75.4
+    clk_core trim pass 0: 790 buffers
+    clk_core after trim pass 0  SS 297.9..398.9 skew 101.0  FF 193.1..266.8 skew 73.7
+
+The run was stopped in global routing and both measures were dropped: the
+hold cells saved 0.07 points, and the tree needs its dummy loads for the
+balance to hold. The area came back from the floorplan instead (commit
+35c1b4a): the core now stands eight rows inside the die in place of twelve,
+164.16 x 108.00 um, 3.4% more core in the same outline. The flow also takes
+the scan inputs 30 ps early in its merged timing, for the shift hold miss.
+
+The reset change
+----------------
+
+A reset synchronizer sets its output through the asynchronous set of its
+flops, so the output rises anywhere in the cycle. Where it was data for
+several flops, they could take the reset at different edges. Commit
+ae03265 puts one plain flop behind each clk_core synchronizer and behind
+``rst_core_n``'s hclk synchronizer, and the rest of the block reads only
+that flop; commit 7f92ab0 holds the core's response through a reset. The
+reset split sweep (``make reset-split``) puts every reader of each
+synchronizer output behind a select between the net and a 30 ps late copy
+in a generic gate-level netlist, and sweeps the resets across a clock edge
+in 4 ps steps:
+
+=====================  ===============================  ===================================
+RTL                    rst_fe_n, channel 0 ARMED        rst_core_n, RANGE_START read waiting
+=====================  ===============================  ===================================
+1bfaa73 (before)       8 of 21 steps fail in splits 0   16 of 42 fail in splits 2 and 3
+                       and 3: CLEARING or IDLE, no      (a malformed ERROR, no response)
+                       ABORTED
+ae03265 (flops only)   every step passes                10 or 18 of 42 fail in every split:
+                                                        OKAY with 0
+7f92ab0 (response      every step passes, 12 splits     every step passes, 12 splits
+held)
+=====================  ===============================  ===================================
+
+At ae03265 the bus side acted on the fall one hclk edge later than before,
+and a read whose acknowledge arrived at the first edge after the fall found
+the response already cleared by the core's reset. That is a window in time
+and not a split, so it failed in every split, at the fall times that the
+late copy shifts into it. The locked testbench
+passed its fifteen runs and the four-state check at ae03265 and at 7f92ab0.
+With the core's decisions one flop later, the locked reset handshake sweep
+at the rated clocks no longer caught the mutant that releases
+``u_fe_reset_fe`` one clk_fe edge early; the extra bench's run at a 2.2 ns
+clk_fe catches it (commit 244c65f).
+
+Run clean-7 (stopped): EST-0104 in the clock slew repair
+---------------------------------------------------------
+
+Run clean-7 is ``make signoff`` in a clean clone of commit e40ca6c (the
+reset change, the new core, the scan-input budget and the guarded buffer
+removal), build/ an empty link under /var/cache, twelve threads. Synthesis
+(64 s), floorplan, grid, placement (155 s, 52.7% utilized) and the clock
+tree (175 s) went through. The routing stage stopped in the clock balance's
+first slew pass on global routes::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: route.tcl, 105 EST-0104
+
+Run again from clean-7's clock tree database with the Tcl stack printed,
+the error came from ``insert_buffer`` in ``repair_clock_slew`` halving a
+net after the same pass had moved two tree drivers with ``setLocation``.
+Such moves, and the size swaps of the same repair, edit the database
+directly and leave the parasitics of their nets stale until the next
+estimate; the insertion's incremental session refuses to start on them.
+Commit 8bec7f2 makes the pass's moves and swaps after its insertions. On
+the same database the pass then went through in the failing order (two
+moves, then a halving), and the balance came out at::
+
+    clk_core before trims  SS 237.9..301.8 skew 63.9  FF 145.5..194.6 skew 49.1
+    clk_core trim pass 0: 91 buffers
+    clk_core after trim pass 0  SS 254.9..298.9 skew 44.1  FF 162.6..194.6 skew 31.9
+    clk_fe trim pass 0: 10 buffers
+
+That rerun was stopped in timing repair, and ``make signoff`` started again
+in a clean clone of 8bec7f2 (run clean-8).
+
+Run clean-8: release 1.3
+------------------------
+
+Run clean-8 is ``make signoff`` in a clean clone of commit 8bec7f2, build/
+an empty link under /var/cache, twelve threads. Synthesis took 60 s (44,586
+cells), floorplan 12 s (52.4%), grid 28 s, placement 154 s (52.7%), the
+clock tree 179 s, routing 1,796 s (0 router violations, 46,069 cells,
+333,122 um of signal wire) and finish 84 s. The global route ended without
+overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              399173        154690           38.75%             0 /  0 /  0
+    M3              540757        202541           37.46%             0 /  0 /  0
+    M4              417727         98272           23.53%             0 /  0 /  0
+    M5              430523         63528           14.76%             0 /  0 /  0
+    M6              308258         57386           18.62%             0 /  0 /  0
+    M7              310654          4113            1.32%             0 /  0 /  0
+
+The balance put 91 trims into clk_core and 10 into clk_fe (317 in run
+dev15). At the end of the routing stage's global-route part the flow's own
+table read -45.0 ps of setup on 11 clk_core endpoints; the finished and
+extracted layout reads +15.2 ps, and sign-off the same. The worst setup path
+at SS is the AHB read-data mux from a channel's walk offsets into
+``response_data``, as in every release::
+
+    Startpoint: offset_channel[0]$_DFFE_PP_
+    Endpoint: u_ahb_regs.response_data[4]$_DFFE_PP_
+      246.8 ps launch clock, 1166.1 ps data arrival, +15.2 ps slack (SS, 5% OCV)
+
+Trunk report of the finished database, extracted parasitics, six sessions
+passing (insertion / skew, ps)::
+
+    domain      sinks   SS_ins/skew   TT_ins/skew   FF_ins/skew
+    clk_core     4309    282.7/43.6    216.4/33.6    182.1/29.7
+    clk_fe       2394    308.4/43.8    233.0/29.3    196.6/24.9
+    hclk           91    171.6/34.1    132.8/26.6    112.3/22.5
+    scan_clk     6794    330.4/50.1    248.5/36.1    208.6/33.1
+
+Every regional gate stands one buffer below its root (53.0 to 58.8 ps at SS),
+the worst clock-tree pin slew is 38.2 ps at TT over 9,796 pins, and the
+worst enable path of a leaf gate has 243.4 ps at SS (channel 1).
+
+Sign-off on the build folder gave ``SIGNOFF OPEN quadrille_hist: 27
+passed; open: record``, the record failing on ``power_mw`` (44.323 against
+85.121) and ``core_area_um2`` (17,729 against 17,146). Every own check of
+``make signoff`` passed: the power table (44.323 mW, equal to sign-off's),
+the testbench's fifteen runs with the four-state check and both bad cases,
+the reset split sweep (12 splits of 63 steps) and its bad case, the trunk
+report, the idle ratio (11.70%, 1.468 of 12.546 mW at TT), the final checks
+(SLVT 10.1%, 4,639 of 46,069 cells; utilization 55.0%, 54.7% without the
+spares), the spare report (561 spare cells in 57 clusters and 24 spare
+flops, farthest cell 19.06 um from a cluster), the scan shift simulation
+(1,024 of 1,024 samples over the eight chains) and the views with their
+read-back. ``signoff run --record`` from commit 8bec7f2 then wrote the
+figures into ``runs/signoff.csv`` (commit 22cea16), and ``signoff run
+--release`` from 22cea16 on the same folder gave ``SIGNOFF PASS
+quadrille_hist: 29 passed``, with the lock compared. ``make signoff`` ended
+with status 0 after 4,216 s.
+
+===========================  ============  ============  ============
+figure                       release 1.2   run dev14     run clean-8
+===========================  ============  ============  ============
+setup, SS (func)             +11.2 ps      +21.8 ps      +15.2 ps
+hold, FF, func / shift       +7.0 / +7.0   +8.9          +8.4 / +6.1
+clk_core skew / insertion    50.5 / 283.2  47.9 / 293.6  43.6 / 282.7
+clk_fe skew / insertion      28.0 / 290.8  51.8 / 314.8  43.8 / 308.4
+``scan_clk`` skew / ins.     50.5 / 321.9  51.8 / 336.4  50.1 / 330.4
+clk_core balance trims       81            251           91
+idle ratio                   11.36%        11.85%        11.70%
+utilization, finished        56.7%         56.6%         55.0%
+die area                     18,924 um2    19,106 um2    18,924 um2
+cells                        45,773        46,674        46,069
+power, workload (TT)         85.122 mW     44.721 mW     44.323 mW
+===========================  ============  ============  ============
 
 Not run
 -------
 
-* No clean-checkout ``make signoff`` of release 1.3 has run to its end, so
-  no ``--record`` or ``--release`` was run and no tag was set.
-* The hand-off views of release 1.3 were not built or read back.
+* Leaf gates on register banks (Yosys ``clockgate``) were not built, so the
+  synthesis log has no gated bank to check.
 * The scan shift simulation has no chain behind a leaf gate to run through:
   the port gates clock only SRAM pins, and the chains through the clk_fe
   FIFO entry gates' banks are the ones it ran.
-* Leaf gates on register banks (Yosys ``clockgate``) were not built, so the
-  synthesis log has no gated bank to check.
+* Run exp1 was stopped in global routing, so its hold cells were never
+  detail-routed or signed off.
+* The reset split sweep covers ``rst_fe_n`` with channel 0 ARMED and
+  ``rst_core_n`` with a read waiting, on a zero-delay generic netlist with
+  one 30 ps late copy. DRAINING, writes, ``rst_ahb_n``, the clk_fe side and
+  reset releases are not swept, and the ASAP7-mapped netlist is not used.

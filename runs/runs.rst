@@ -49,4 +49,8 @@ clean-5-eco        c6d1fad    signoff  +11.2    0        +7.0    0          0   
 dev13-cts-d        344ac6e    cts      +10.1    0        +9.0    --         --      --      release 1.3 (leaf gates)
 clean-6            344ac6e    grt      +8.9     0        +15.0   0          --      --      release 1.3 (balance, stopped)
 dev14              a54950d    signoff  +21.8    0        +8.9    0          0       6,495   release 1.3 (balance fix)
+dev15              1bfaa73+   signoff  +9.5     0        -2.4    0          0       6,513   release 1.3 (frozen outline)
+exp1               1bfaa73+   grt      --       --       --      0          --      --      release 1.3 (no dummy loads, stopped)
+clean-7            e40ca6c    grt      --       --       --      0          --      --      release 1.3 (EST-0104, stopped)
+clean-8            8bec7f2    signoff  +15.2    0        +6.1    0          0       6,436   release 1.3
 =================  =========  =======  =======  =======  ======  =========  ======  ======  ============================

@@ -10,173 +10,145 @@ The block is implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with a
 regionally gated clock trunk, from hand-written SystemVerilog through our own
 Yosys and OpenROAD scripts.
 
-![Routed layout of run clean-5 (release 1.2), standard cells coloured by design region, spares taken marked](runs/layout.png)
+![Routed layout of run clean-8 (release 1.3), standard cells coloured by design region](runs/layout.png)
 
-The picture shows the routed layout of release 1.2 (run clean-5) with
+The picture shows the routed layout of release 1.3 (run clean-8) with
 routing and power straps hidden. Standard cells are coloured by the design
 region that connectivity assigns them to (channels 0 to 4 in green, yellow,
 cyan, magenta and orange, peak, walk and readout in red, the AXI output in
 pink, the AHB registers in brown, clock and reset control in lime,
 clock-tree cells grey). The labelled boxes are the 14 SRAMs (ten histogram
 banks, two walk tables, two return queue banks), and the small box at the
-bottom centre is the clock fence. A cross marks each spare-cell cluster, a
-circle each spare flop, and a red x each spare that release 1.2 takes.
+bottom centre is the clock fence. A cross marks each spare-cell cluster and
+a circle each spare flop.
 
-The block is signed off on release 1.2, run clean-5: one `make signoff` in
-a clean clone of commit c6d1fad, from an empty build folder on twelve
-threads. It built release 1.1 to GDS and gave `SIGNOFF PASS quadrille_hist:
-28 passed` with every own check passing, then ran the ECO stage on that
-database and gave `SIGNOFF PASS quadrille_hist_eco: 29 passed` with every
-own check on the ECO database passing. `--release` and `--record` then
-passed on both configurations. Release 1.1's database came out identical
-to runs clean-3 and clean-4, and the ECO's to run eco-1.2. The table gives
-each target against run clean-5's figures. The clock figures are those of
-release 1.1, whose trees the ECO holds.
+The block is signed off on release 1.3, run clean-8: one `make signoff` in
+a clean clone of commit 8bec7f2, from an empty build folder on twelve
+threads (4,216 s). It built the layout to GDS, and the sign-off command gave
+`SIGNOFF OPEN quadrille_hist: 27 passed; open: record`, the one open item
+being the record of figures, which still held release 1.2's. Every own
+check of `make signoff` passed, and the target ended with status 0.
+`signoff run --record` on that build folder then stored release 1.3's
+figures in `runs/signoff.csv` (commit 22cea16, which also empties
+`tb/pending`), and `signoff run --release` on the same folder from that
+commit gave `SIGNOFF PASS quadrille_hist: 29 passed`. The table
+gives each target against run clean-8's figures.
 
-Release 1.3, a full-layer spin that lowers the power, is in progress on
-this branch and is not signed off. Release 1.2 remains the signed-off
-release. Specification 1.2 is now part of `rtl/`, the testbench is that of
-specification 1.2, and sign-off's limits add a goal of at most 80.0 mW at TT
-over the workload window (`power_mw`), which release 1.2 misses at 85.1 mW.
-Run dev14 meets that goal at 44.7 mW. Each
-histogram bank's read and write clocks now pass a leaf clock gate opened
-only by that port's accesses, since the banks' Liberty charges their clock
-energy on every edge (plan, section Power recovery). The development build
-of release 1.3 (run dev14, not a clean checkout) gave these figures, which
-no clean-checkout run has yet repeated:
-
-| target | limit | run dev14 |
+| target | limit | measured (run clean-8) |
 |---|---|---|
-| power at TT over the workload window | 80.0 mW (aim 76.6) | 44.7 mW (sign-off's power check; release 1.2 85.1 mW) |
-| setup at SS / hold at FF, both modes | >= 0 (aim +10 / +5 ps) | +21.8 / +8.9 ps (sign-off, extracted) |
-| skew / insertion, SS | 80 / 350 ps | clk_core 47.9 / 293.6, clk_fe 51.8 / 314.8, hclk 31.3 / 194.3, `scan_clk` 51.8 / 336.4 ps (trunk report, six sessions passing) |
-| SLVT, utilization | 35%, 57% at the final check | 10.3%, 56.6% |
-| idle standard-cell power against sustained load | 15% | 11.85% (1.534 of 12.942 mW, TT, extracted) |
-| die area of the outline | 19,000 um2 | 19,106 um2, over the goal (listed in `tb/pending`) |
-
-| target | limit | measured | run |
-|---|---|---|---|
-| setup at SS, 5% OCV, both modes | >= 0 ps (aim +10) | +11.2 ps (func; shift +5,914 ps) (sign-off, extracted); release 1.1 +10.8 | clean-5 |
-| hold at SS and FF, both modes | >= 0 ps (aim +5 at FF) | +7.0 ps (func and shift, FF) (sign-off, extracted); release 1.1 +6.6 | clean-5 |
-| setup and hold through the changed logic | aim +10 / +5 ps | +190.9 ps setup (WALK_STEP bits), +37.4 ps hold at FF (walk-table write enable, both modes) | clean-5, ECO stage report; table-pin probe on run eco-1.2, whose database is the same |
-| clock skew per domain, SRAM pins included | 80 ps | clk_core 50.5, clk_fe 28.0, hclk 10.3 ps (SS); 34.2 / 21.8 / 6.8 ps at FF | clean-5, trunk report |
-| `scan_clk` skew in shift mode, every sink | 80 ps (aim 70) | 50.5 ps at SS, 40.2 at TT, 34.9 at FF over 6,791 sinks; sign-off's clock skew 46.9 ps | clean-5, trunk report |
-| insertion delay, gates included | 350 ps | clk_core 283.2, clk_fe 290.8, hclk 146.6 ps (SS); `scan_clk` 321.9 ps | clean-5, trunk report |
-| regional gates below the root | 2 buffer levels | 1 for every gate (54.5 to 59.6 ps from its root at SS) | clean-5, trunk report |
-| clock-tree pin slew | 60 ps at TT | 43.3 ps worst over 9,739 tree pins; sign-off's clock pins 36.2 ps | clean-5, trunk report and sign-off |
-| idle standard-cell power against sustained load | 15% | 11.36% (TT, extracted, routed netlist, patched testbench) | clean-5, idle ratio |
-| SLVT share of cells | 35% | 9.6% (4,400 of 45,773 cells) | clean-5, final checks |
-| static IR drop per rail | 3% | 0.91% (estimate: SRAMs at their stated power) | clean-5, sign-off |
-| events taken per channel and clk_fe cycle | 1.0 | 1.0 | clean-5, sign-off bench |
-| utilization of the 3:2 outline | 54% (final check 57%) | 56.7% finished (56.4% without spares) | clean-5, final checks |
-| spare cells | about 1%, a cluster within 20 um | 543 cells in 55 clusters and 24 spare flops; release 1.2 takes 17 gates from 9 clusters, farthest cell 18.2 um from a cluster with free gates | clean-5, spare report |
-| metal-only change | 0 cells added, moved, removed, resized | 0 / 0 / 0 / 0; 41 nets rerouted; base layers, clock tree, ports, pins, pin order and outline frozen | clean-5, sign-off frozen and goals |
-| die area of the outline | 19,000 um2 | 18,924 um2 (168.5 x 112.3 um) | clean-5, sign-off |
-| cells | about 50,000 | 45,773 placed and routed (44,203 synthesized for release 1.1, 44,299 for the ECO's reference netlist) | clean-5 |
-| power at TT over the workload window (release 1.3 goal) | 80.0 mW (aim 76.6) | 85.1 mW (55.7 in the histogram banks' own Liberty, 16.6 at the SRAMs' stated power, 12.8 in standard cells) | clean-5, sign-off and power table |
+| setup at SS, 5% OCV, both modes | >= 0 ps (aim +10) | +15.2 ps (func; shift +6,114 ps), sign-off, extracted |
+| hold at SS and FF, both modes | >= 0 ps (aim +5 at FF) | +8.4 ps func and +6.1 ps shift at FF (+26.7 / +21.4 ps at SS), sign-off, extracted |
+| clock skew per domain, SRAM pins included | 80 ps | clk_core 43.6, clk_fe 43.8, hclk 34.1 ps at SS; 29.7 / 24.9 / 22.5 ps at FF (trunk report) |
+| `scan_clk` skew in shift mode, every sink | 80 ps | 50.1 ps at SS, 36.1 at TT, 33.1 at FF over 6,794 sinks; sign-off's clock skew 46.9 ps |
+| insertion delay, gates included | 350 ps | clk_core 282.7, clk_fe 308.4, hclk 171.6 ps, `scan_clk` 330.4 ps at SS (trunk report) |
+| regional gates below the root | 2 buffer levels | 1 for every gate (53.0 to 58.8 ps from its root at SS) |
+| leaf gates of the histogram ports | ICGx1 below a regional gate, SE on `scan_en` | 20 (four per channel); worst enable slack 243.4 ps at SS |
+| clock-tree pin slew | 60 ps at TT | 38.2 ps worst over 9,796 tree pins; sign-off's clock pins 37.0 ps |
+| idle standard-cell power against sustained load | 15% | 11.70% (1.468 of 12.546 mW, TT, extracted, routed netlist) |
+| SLVT share of cells | 35% | 10.1% (4,639 of 46,069 cells) |
+| static IR drop per rail | 3% | 0.82% (5.8 mV; estimate: SRAMs at their stated power) |
+| power at TT over the workload window | 80.0 mW (aim 76.6) | 44.3 mW (release 1.2 85.1 mW), sign-off |
+| events taken per channel and clk_fe cycle | 1.0 | 1.0 (sign-off bench) |
+| utilization of the 3:2 outline | 54% (final check 57%) | 55.0% finished (54.7% without spares), 52.4% at the floorplan |
+| spare cells | about 1%, a cluster within 20 um | 561 cells in 57 clusters and 24 spare flops, farthest cell 19.06 um from a cluster |
+| die area of the outline | 19,000 um2 | 18,924 um2 (168.48 x 112.32 um), sign-off |
+| cells | about 50,000 | 46,069 placed and routed (44,586 synthesized) |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass (sign-off) |
 
 Runs and their commits are in `runs/runs.rst`. Release 1.3's power table,
-measure and runs so far are in `runs/2026-12-27-release-1.3.rst`. Release 1.2's change and its
-runs are in `runs/2026-12-26-release-1.2.rst`; release 1.1's changes and
-their runs are in `runs/2026-12-26-release-1.1.rst`, with the trunk report
-and spare report of run clean-3. The closure of release 1.0 is in
-`runs/2026-12-25-closure.rst`.
+measures and runs are in `runs/2026-12-27-release-1.3.rst`, with run
+clean-8's trunk report, worst path and global-route congestion. Release 1.2's change and its runs
+are in `runs/2026-12-26-release-1.2.rst`; release 1.1's changes and their
+runs are in `runs/2026-12-26-release-1.1.rst`. The closure of release 1.0 is
+in `runs/2026-12-25-closure.rst`.
 
 The RTL is frozen at commit 037d436 (see the plan, section RTL freeze). A
 later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit message.
 
-Closed: the RTL and its freeze; the testbench (fourteen runs, 30 of 30
-mutants and 19 of 20 in control logic with the gating bench, 100% of lines
-and branches, coverage in CI); constraints for both modes; the flow from
-synthesis through scan, spare cells, clock tree, clock balance, routing and
-finish to GDS; the clock trunk's skew, insertion, gate levels and pin slew,
-the `scan_clk` domain in shift mode included; timing, slew, port buffers,
-equivalence, crossings, DRC, LVS, power and IR drop at sign-off; utilization
-inside the final check; the spare cells and their report; the hand-off views
-and their read-back. For release 1.2: specification 1.2 with its tests
-(the locked run fails on release 1.1's RTL and passes on the patched one),
-mutants and coverage of the patched RTL, the metal-only ECO with 0 cells
-added, moved, removed or resized, every unchanged net's wiring kept, and its
-own sign-off configuration with every own check. For release 1.3:
-specification 1.2 folded into `rtl/` with the testbench of specification 1.2
-(fifteen runs and the four-state check passing); the power table of release
-1.2 and its generator; the histogram banks' port clock gates with their
-monitor runs on the RTL and the synthesized netlist, the floorplan check's
-test-enable rule, the trunk report's leaf-gate table and rules, each with
-a bad case; the power goal met in run dev14 (44.7 mW); the review rows
-PR-1 to PR-9.
+Closed: the RTL and its freeze with specification 1.2 and the reset change;
+the testbench (the locked fifteen runs and the four-state check, the
+leaf-gate monitor runs, the reset split sweep, each with its bad case;
+mutants 30 of 30 and 19 of 20 in control logic with the extra bench, 27 of
+30 and 17 of 20 by the design's own bench; lines 99.8% and branches 99.7%);
+constraints for both modes; the flow from synthesis through scan, spare
+cells, clock tree, clock balance, routing and finish to GDS on the frozen
+outline; the trunk's skew, insertion, gate levels and pin slew in both
+modes; timing, slew, port buffers, equivalence, crossings, DRC, LVS, power
+and IR drop at sign-off; the power goal (44.3 mW against 80.0); utilization
+inside the final check; the spare cells and their report; the hand-off
+views and their read-back; the review rows up to RS-5.
 
 Open:
 
-- The die of run dev14 is one row step (0.54 um in height) larger than
-  release 1.1's outline, 19,106 um2 against the 19,000 um2 goal, because
-  the floorplan sizes the die for 54% of the synthesized area and release
-  1.3's netlist is 1.6% larger. Release 1.1's 168.48 x 112.32 um outline
-  would hold run dev14's cells at 57.2%, over the final check's 57%, so
-  the next run must hold the outline and take back area (the clock
-  balance's 170 extra trims, and 717 more synthesized cells). Until then
-  the goal stands in `tb/pending`.
-- Release 1.3 is not signed off. Run clean-6, the first clean-checkout
-  `make signoff` of it (commit 344ac6e), was stopped in detailed routing
-  after its clock balance put `scan_clk` at 384.9 ps on global routes. The
-  fix (commit a54950d) was built in run dev14 from clean-6's placement,
-  where the trunk report, idle ratio, final checks, spare report and scan
-  shift simulation passed (the views were not built), and sign-off passed
-  26 checks and failed two: the die area goal and the record, whose
-  `power_mw` moved from 85.1 to 44.7 mW. A clean-checkout `make signoff`, `--record` of its
-  figures into `runs/signoff.csv` (which holds release 1.2's), and
-  `--release` remain, and the hand-off views of release 1.3 are not built.
-- The bank pins of release 1.3 sit behind a leaf gate and a pin buffer, one
-  stage more than release 1.2's buffer, so the clock balance adds 251 trims
-  to clk_core (81 in release 1.2) and `scan_clk`'s insertion rises to
-  336.4 ps in run dev14.
-- The clock tree stage removes a buffer behind a root buffer with an
-  unguarded `remove_buffers [get_cells NAME]`, where the clock balance and
-  the scan legs first check that exactly one cell matches (an empty match
-  strips every buffer). The three places should share one guarded proc;
-  left until the stage next runs, since the change could not be run here.
-- Of the release 1.3 measures, only the banks' port gates were taken. Leaf
-  gates on register banks, data gating of the pipeline, size and threshold
+- One control mutant survives the design's own bench (the estimator's
+  stage-2 marker reset to 1). Its spurious marker always meets an idle
+  channel, which reads it only while draining, so no port shows it
+  (testbench record). The plan's gate-enable rules give no count of edges
+  for a channel gate to close after a clear, so no check can tell the
+  mutant's one extra channel-gate edge from the design's. A probe bound
+  inside the channel (not committed) counted one edge after the channel
+  turns IDLE for the design and two for the mutant in the gating run.
+- The mutant that releases `u_fe_reset_fe` one clk_fe edge early survives
+  the locked testbench, whose reset handshake sweep at the rated clocks no
+  longer brings an accepted ARM close enough to the release now that the
+  core decides on resets one flop later. The extra bench's run at a 2.2 ns
+  clk_fe catches it, but the extra bench does not count at a release.
+- The reset split sweep runs on a zero-delay generic netlist with one 30 ps
+  late copy of each synchronizer output. It sweeps `rst_fe_n` with a
+  channel ARMED and `rst_core_n` with a read waiting; DRAINING, writes,
+  `rst_ahb_n`, the clk_fe side and reset releases are not swept. `ahb_reset`
+  and `fe_reset` stay raw by design (plan, section Resets), so the sweep's
+  netlist shows 41 readers of `ahb_reset`, which only reset their flops.
+  Review rows RS-3 and RS-4 rest on reasoning on the RTL.
+- Of the power measures, only the banks' port gates were taken. Leaf gates
+  on register banks, data gating of the pipeline, size and threshold
   recovery and clock-tree trims were sized from the power table and left
   out (record of release 1.3), so no gate is formed by synthesis.
-- Setup keeps +11.2 ps in release 1.2 (+10.8 ps in release 1.1), above the
-  +10 ps aimed at, against +23.6 ps in release 1.0.
+- The tree builder's dummy loads (275 cells, 36 um2 in run dev15) stay: run
+  exp1 without them came out 30 ps later on global routes and the balance
+  ran away (record of release 1.3).
+- The routing stage repairs setup before its last slew and hold repairs on
+  global routes and not after them. In run clean-8 its table then read
+  -45.0 ps on 11 clk_core endpoints, where the finished, extracted layout
+  and sign-off read +15.2 ps. Which of the late repairs or the estimate
+  moved those paths was not looked into.
 - The `scan_clk` legs are aligned at SS. The FF figures are read, not aimed
   at.
-- One control mutant survives (the estimator's stage-2 marker reset to 1).
-  Its spurious marker always meets an idle channel, which reads it only
-  while draining, so no port shows it (testbench record). By the design's
-  own twelve-run bench alone, control mutants score 17 of 20 (85%); the
-  gating and slow-bus runs kill the rest. The plan's gate-enable rules give
-  no count of edges for a channel gate to close after a clear, so no check
-  can tell the mutant's one extra channel-gate edge from the design's. A
-  probe bound inside the channel (not committed) counted one edge after the
-  channel turns IDLE for the design and two for the mutant in the gating
-  run.
 - Figures that rest on the SRAMs' typical-only views are estimates: power,
   IR drop and paths through the macros.
-- The late-trim step of the clock balance computed a domain span that it
-  never read. Release 1.2's routing stage keeps it; release 1.3 drops it.
-- The router does not check corner spacing at the corners of fixed shapes,
-  which release 1.2's held wiring is. The ECO stage therefore checks each
-  route in a session of its own and steers the next round away with
-  keep-outs. The router's own count includes markers against those
-  keep-outs (2 in runs eco-1.2 and clean-5), which go with them, and
-  sign-off's routing and DRC checks judge the result.
-- Release 1.2's ECO check counts only markers between a routed and a held net.
-  Markers on routed nets alone are left to sign-off's routing check,
-  because the edge of the checked box gives such markers too.
+- The reset split testbench repeats the register map and the port list of
+  the locked testbench, which cannot be edited to share them.
+- Release 1.2's ECO notes stand for that release (record of release 1.2):
+  the router's corner-spacing blind spot at held wiring, markers on routed
+  nets left to sign-off, and slacks through the change read on ideal
+  clocks in its stage.
 - The spare report's rule that a used-up cluster no longer counts has no
   bad case of its own: the case files name their rule, and this rule
   fails as the distance rule, whose case moves the clusters instead.
-- Release 1.2's ECO stage sessions read the SDC before they mark the clock
-  trees as built, so its before-and-after slacks through the change are on ideal
-  clocks, and the release's 20 worst setup paths that it protects from a
-  second route were chosen on ideal clocks too. Sign-off and the table-pin
-  probe time the change on the propagated trees (record of release 1.2).
-  The stage is left as it built the release, since the fix changes its
-  inputs.
+
+## Release 1.3
+
+Release 1.3 is a full-layer spin of the frozen outline with the function of
+specification 1.2 (`ID[7:0]` 0x02) and two changes inside the block:
+
+- Each histogram bank's read and write clocks pass a leaf clock gate of
+  their own (an ICGx1 below the channel's regional gate), opened only in the
+  cycles that access that port, since the banks' Liberty charges their
+  clock energy on every edge (plan, section Power recovery). `scan_en`
+  holds every leaf gate open.
+- Each clk_core reset synchronizer, and `rst_core_n`'s hclk synchronizer,
+  is read by one flop, and the rest of the block reads only that flop, so a
+  reset that rises inside a flop's setup window can no longer split a
+  channel's abort or a bus access's response (design review RS-1 to RS-5).
+  The resets reach the core one clk_core edge later, and Quadrille-HIST
+  interface, section Resets, gives the edges.
+
+The RTL change to the resets has its reason in the reset split sweep
+(`make reset-split`), which fails on the RTL before it and passes after.
+Release 1.2's metal ECO (patches, stage scripts, make fragment and sign-off
+configuration) stays in `eco/release-1.2/`, outside the build and CI; it
+runs at commit c6d1fad, from `eco/`, `flow/` and `signoff/` there.
 
 ## Release 1.2
 
@@ -190,8 +162,8 @@ patches in `eco/` (RTL and testbench), which make applies to a copy in
 `build/quadrille_hist_eco/src`. That commit's ECO stage maps the 17 gates
 of the change onto spare cells and routes only the changed nets, and its
 `signoff/quadrille_hist_eco.toml` signs it off against release 1.1's
-database with every cell frozen. These files left the main branch with
-release 1.3, which builds specification 1.2 from `rtl/`.
+database with every cell frozen. Release 1.3 builds specification 1.2 from
+`rtl/`, and those files stay in `eco/release-1.2/` outside its build and CI.
 
 Release 1.2 is the layout of run clean-5, built with release 1.1 by one
 `make signoff` in a clean clone of commit c6d1fad, and tagged `v1.2` on the
@@ -213,6 +185,7 @@ in, its power goal fails (85.1 mW in release 1.2). Its other checks stand.
 
 | release | built by | tag (commit) | command |
 |---|---|---|---|
+| 1.3 | 8bec7f2 | `v1.3` (the commit that records run clean-8) | `make signoff` |
 | 1.2 | c6d1fad | `v1.2` (the commit that records run clean-5) | `make signoff` (release 1.1's stages, then the ECO) |
 | 1.1 | e215f34 | `v1.1` (51cb803) | `make signoff`; `make finish` at c6d1fad builds the same database (run clean-5) |
 | 1.0 | f14dfe4 | `v1.0` (c189dd5) | `FLOW_THREADS=8 make signoff`, since its Makefile pins no thread count |
@@ -269,21 +242,21 @@ the clock tree and routing repeat exactly only at a fixed count.
 | `make test` | the testbench's fifteen runs on the RTL, the four-state check and the bad cases of both |
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make flow-ci` | placement plus the floorplan, constraint, scan shift and spare checks, and the leaf-gate runs |
+| `make reset-split` | the reset split sweep on a generic gate-level netlist, then its bad case, which reads the synchronizers raw |
 | `make leaf-gates` | the gating, workload and traffic runs with a monitor on every leaf clock gate, on the RTL and the synthesized netlist, and the monitor's two bad cases |
 | `make power-table` | sign-off's power by group, clock region and register bank, from a sign-off run (`SIGNOFF_RUN`, default `build/signoff/quadrille_hist`), with each bank's load share in an RTL run of the workload |
 | `make finish` | clock tree (with the scan chains ordered by clock leaf), clock balance, routing and finish to GDS |
-| `make eco` | the timing ECO stage on the finished database, for violations that the stages leave (not needed by runs clean-1 to clean-5) |
+| `make eco` | the timing ECO stage on the finished database, for violations that the stages leave (not needed by any signed-off release) |
 | `make views` | the hand-off views: GDS, netlists, SPEF, both SDCs at the clock ports, LEF and a Liberty model per corner (SS, TT, FF) |
 | `make views-check` | the views read back as a macro, with their port timing held against the flat netlist |
 | `make trunk-report` | the trunk report at SS, TT and FF in both modes, the `scan_clk` domain in shift mode included |
 | `make spare-report` | spare cells by kind, region and clock leaf, cluster places and the farthest cell, on the latest stage database |
 | `make picture` | the layout picture of the finished database |
-| `make signoff` | every stage to GDS, then the sign-off command and the project's own checks (trunk report, idle ratio, SLVT share and utilization, spare report, scan shift simulation, testbench with the four-state check, views and their read-back) and the power table |
+| `make signoff` | every stage to GDS, then the sign-off command and the project's own checks (power table, testbench with the four-state check, reset split sweep, trunk report, idle ratio, SLVT share and utilization, spare report, scan shift simulation, views and their read-back) |
 
-The test command is `make test`. CI (`.ci/run`) runs it with sign-off's
-lock, design, bench, mutant and coverage checks, and the flow through
-placement beside them with the leaf-gate runs, then the early sign-off on
-the placed database. From a clean clone with an empty HOME, the script took
-20.9 minutes alone at commit 12ea851, about a minute over the 20 minutes
-aimed at. The leaf-gate runs are new in it, and their netlist build alone
-takes about 3.5 minutes (15.1 minutes at commit d3453fc, before them).
+The test command is `make test`. CI (`.ci/run`) runs it and the reset split
+sweep with sign-off's lock, design, bench, mutant and coverage checks, and
+the flow through placement beside them with the leaf-gate runs, then the
+early sign-off on the placed database. From a clean clone with an empty
+HOME, the script passed in 560 s (9.3 minutes) at commit 8bec7f2, beside
+run clean-8's synthesis, placement and clock tree.
