@@ -194,7 +194,7 @@ RS-2    ``rst_core_n`` falls 20 ps before an hclk       high      One hclk flop 
         ``bus_state`` takes BUS_ERROR_FIRST but                   the request toggle read only that flop.         the generic netlist
         ``ahb_hresp`` stays 0, and the read ends OKAY
         with the previous read's data.
-RS-3    ``rst_core_n`` falls so that its raw           medium    The stream's flops take ``core_reset`` from     reasoning on the RTL;
+RS-3    ``rst_core_n`` falls so that its raw            medium    The stream's flops take ``core_reset`` from     reasoning on the RTL;
         synchronizer output rises inside the setup                the one clk_core flop, so they agree on the     the sweep's netlist
         window of the stream output. ``m_axis_tvalid``            edge.                                           shows one reader of
         keeps 1 while the record flops clear, and a                                                               each clk_core
