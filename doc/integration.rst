@@ -9,13 +9,14 @@ bus select. Clocks, resets and scan control can be shared between slices.
 Behaviour at the ports is defined in Quadrille-HIST interface, and the design
 inside the block in Quadrille-HIST design plan.
 
-The figures in these notes come from run clean-3, the ``make signoff`` of
-release 1.1 (commit e215f34 in a clean checkout): its finished database,
-the views that ``make views`` wrote from it, and its record (Release 1.1,
-section Clean rebuild, run clean-3). Release 1.2 changes the function on
-the metal and via masks of that database alone (section Release 1.2), so
-its pins, outline, power grid, clock trees and scan chains are those of
-release 1.1.
+The figures in these notes come from run clean-8, the ``make signoff`` of
+release 1.3 (commit 8bec7f2 in a clean checkout): its finished database,
+the views that ``make views`` wrote from it, its sign-off and its record
+(Release 1.3, section Run clean-8: release 1.3). Release 1.3 is a
+full-layer spin of the same 168.48 x 112.32 um outline on new base layers,
+so its pins, clock trees, scan chains and spare cells are its own. Release
+1.2 changed only the metal and via masks of release 1.1's layout (section
+Release 1.2).
 
 Pins
 ----
@@ -27,11 +28,11 @@ outline.
 =====  =====  ==================================================  ==================
 side   layer  ports                                               span (um)
 =====  =====  ==================================================  ==================
-west   M4     ``fe_valid[4:0]``, ``fe_event[239:0]``              y 29.9 to 96.3
-east   M4     ``m_axis_tvalid``, ``m_axis_tready``,               y 55.6 to 62.0
+west   M4     ``fe_valid[4:0]``, ``fe_event[239:0]``              y 29.3 to 97.0
+east   M4     ``m_axis_tvalid``, ``m_axis_tready``,               y 54.6 to 60.9
               ``m_axis_tlast``, ``m_axis_tdata[63:0]``
 north  M5     ``ahb_*`` except the unread inputs below            x 80.2 to 88.3
-north  M5     ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,            x 115.8 to 116.6
+north  M5     ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,            x 116.2 to 117.0
               ``ahb_hmastlock``, ``ahb_htrans[0]`` (unread)
 south  M5     ``clk_core``, ``clk_fe``, ``hclk``, ``scan_clk``,   x 83.5 to 85.0
               ``rst_*``, ``test_mode``, ``scan_en``,
@@ -39,9 +40,9 @@ south  M5     ``clk_core``, ``clk_fe``, ``hclk``, ``scan_clk``,   x 83.5 to 85.0
 south  M5     ``scan_in[7:0]``                                    x 69.3 to 69.9
 =====  =====  ==================================================  ==================
 
-The supply pins are 15 vertical M7 straps each for VDD and VSS, 0.544 um wide
-at a pitch of 10.8 um, from y 3.2 to 109.1 um. Routes across the block must
-use M8 and above.
+The supply pins are vertical M7 straps, 15 for VDD and 16 for VSS, 0.544 um
+wide at a pitch of 10.8 um, from y 2.2 to 110.2 um. Routes across the block
+must use M8 and above.
 
 Clocks
 ------
@@ -68,21 +69,21 @@ the pin), in ps:
 ============  ===========  ===========  ===========
 clock         SS           TT           FF
 ============  ===========  ===========  ===========
-``clk_core``  205 to 280   156 to 209   130 to 171
-``clk_fe``    230 to 283   180 to 215   151 to 182
-``hclk``      114 to 134   90 to 103    77 to 88
+``clk_core``  210 to 280   163 to 209   137 to 174
+``clk_fe``    231 to 307   180 to 224   153 to 189
+``hclk``      115 to 160   91 to 123    78 to 105
 ============  ===========  ===========  ===========
 
-With the 5% derates, the trunk report of run clean-3 puts the latest
-clk_core sink at 283.2 ps at SS, the latest clk_fe sink at 290.8 ps and the
-latest hclk sink at 146.6 ps, with skews of 50.5, 28.0 and 10.3 ps.
+With the 5% derates, the trunk report of run clean-8 puts the latest
+clk_core sink at 282.7 ps at SS, the latest clk_fe sink at 308.4 ps and the
+latest hclk sink at 171.6 ps, with skews of 43.6, 43.8 and 34.1 ps.
 
 In shift mode ``scan_clk`` reaches every sink through the three root muxes.
 Its pin drives one BUFx6f, and each mux's ``scan_clk`` input has a chain of
 BUFx2 behind that buffer (eight for hclk, one for clk_core and none for
-clk_fe in run clean-3) that aligns the trees. Over all 6,791 sinks the
-trunk report gives 321.9 ps of insertion and 50.5 ps of skew at SS, 243.6
-and 40.2 ps at TT and 201.6 and 34.9 ps at FF. A tester that shares
+clk_fe in run clean-8) that aligns the trees. Over all 6,794 sinks the
+trunk report gives 330.4 ps of insertion and 50.1 ps of skew at SS, 248.5
+and 36.1 ps at TT and 208.6 and 33.1 ps at FF. A tester that shares
 ``scan_clk`` between slices sees each slice's shift registers within that
 window.
 
@@ -91,8 +92,10 @@ Resets
 
 The three resets are active low. They may be asserted at any time, are
 released synchronously inside the block by two-flop synchronizers, need no
-sequencing and may be released in any order. What each one resets is given
-in Quadrille-HIST interface, section Resets.
+sequencing and may be released in any order. In clk_core, and for
+``rst_core_n`` in hclk, one flop behind each synchronizer feeds the rest of
+the block. What each one resets is given in Quadrille-HIST interface,
+section Resets.
 
 ==============  =========================  ==============
 reset           clocks reached             minimum low
@@ -116,7 +119,8 @@ records, and an access that waits for the core end at the fall of
 ``rst_core_n`` can end OKAY with the previous read's data. Systems on
 release 1.2 should stop every channel and let it reach IDLE before they
 assert ``rst_fe_n``, and keep the bus idle while they assert
-``rst_core_n``. Release 1.3 reads each such synchronizer through one flop.
+``rst_core_n``. Release 1.3 reads each such synchronizer through one flop
+(section Release 1.3).
 
 Inside the block each reset pin is bounded by a 1 ns maximum delay to its
 synchronizers, with no hold check. The top should treat the resets as
@@ -160,10 +164,10 @@ and early for the minimum:
 ==================  ===============  ===============  ===============
 clock               SS (late/early)  TT               FF
 ==================  ===============  ===============  ===============
-``clk_core``        253.0 / 214.1    193.8 / 166.4    163.2 / 140.2
-``clk_fe``          277.9 / 236.4    212.6 / 181.6    177.3 / 152.6
-``hclk``            141.0 / 120.6    109.4 / 94.2     92.8 / 80.9
-``scan_clk``        299.5 / 256.7    226.0 / 195.2    186.1 / 161.5
+``clk_core``        252.5 / 216.3    194.1 / 166.7    162.7 / 140.2
+``clk_fe``          279.2 / 237.0    213.9 / 183.2    179.0 / 154.4
+``hclk``            143.2 / 122.5    111.6 / 96.1     95.3 / 82.4
+``scan_clk``        302.8 / 259.8    228.7 / 197.1    187.7 / 162.9
 ==================  ===============  ===============  ===============
 
 These arrivals include the 5% derates and the BUFx2 at the clock pin, as
@@ -177,10 +181,11 @@ Configuration bus
 The AHB-Lite slave takes 32-bit word accesses in a 4 KB window
 (``ahb_haddr[11:0]``). The register map is in Quadrille-HIST interface,
 section Registers. ``ID`` answers without wait states and reports
-``CHANNELS``, and its low byte tells the releases apart (0x01 for releases
-1.0 and 1.1, 0x02 for release 1.2). Every other access waits while it is passed to ``clk_core`` and
-back. ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]``
-are not read.
+``CHANNELS``. Its low byte reads 0x01 in releases 1.0 and 1.1 and 0x02 in
+releases 1.2 and 1.3, so it does not tell release 1.3 from release 1.2.
+Every other access waits while it is passed to ``clk_core`` and back.
+``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]`` are
+not read.
 
 Return stream
 -------------
@@ -208,14 +213,14 @@ each chain inverts its data once per flop:
 =====  ========  =====  ============
 chain  domain    flops  at scan_out
 =====  ========  =====  ============
-0      clk_core  852    true
+0      clk_core  853    inverted
 1      clk_core  852    true
 2      clk_core  853    inverted
 3      clk_core  852    true
-4      clk_core  852    true
+4      clk_core  853    inverted
 5      clk_fe    1,190  true
 6      clk_fe    1,190  true
-7      hclk      86     true
+7      hclk      87     inverted
 =====  ========  =====  ============
 
 To shift, hold ``clk_core``, ``clk_fe`` and ``hclk`` at 0 and the three
@@ -223,7 +228,7 @@ resets at 1, set ``test_mode`` and ``scan_en`` to 1, and clock ``scan_clk``
 at up to 100 MHz. The muxes in front of the clock roots then pass
 ``scan_clk`` and every clock gate is held open. A full load takes 1,190
 cycles, the longest chain. The lengths are those of the chain list of run
-clean-3, which the clock tree stage re-orders without moving a flop to
+clean-8, which the clock tree stage re-orders without moving a flop to
 another chain, and a later layout can change them. Only shift has a sign-off
 mode and a delivered SDC. Capture (``scan_en`` at 0 with ``test_mode`` at 1)
 is timed only in the flow, where both are left free.
@@ -260,8 +265,8 @@ where a cell is still beyond the step. The limit is that every standard
 cell lies within 20 um of a cluster, measured as ``|dx| + |dy|`` from the
 centre of the cell to the mean centre of the cluster's tie cell and free
 gates, so that a cluster that a change has used up no longer counts. The
-finished database of run clean-3 has 55 clusters (440 spare gates and 55
-tie cells), and its farthest cell lies 18.2 um from a cluster.
+finished database of run clean-8 has 57 clusters (456 spare gates and 57
+tie cells), and its farthest cell lies 19.1 um from a cluster.
 
 Each gated region has two spare scan flops (SDFHx1_ASAP7_75t_L) on its own
 clock, placed among the region's registers. These are the clk_core regions
@@ -271,9 +276,9 @@ cell of their own, and QN is open. The clock tree stage gives them leaves
 of their region's tree like any other register, so the flops themselves are
 not dont_touch. Only their tie cells and nets are.
 
-The spares add 543 cells and 56.3 um2, 0.3% of the core. In run clean-3
-placed utilization is 54.3% with them and 53.9% without, and finished
-utilization 56.7% and 56.4%.
+The spares add 561 cells and 58.0 um2, 0.3% of the core. In run clean-8
+placed utilization is 52.7% with them and 52.4% without, and finished
+utilization 55.0% and 54.7%.
 
 A metal-only change uses spares as follows:
 
@@ -300,12 +305,12 @@ grid connects to the M7 supply straps from M8. Sign-off measured, at TT
 (0.7 V, 25 C) over the workload window of the testbench:
 
 ===============================  ==================
-figure                           run clean-3
+figure                           run clean-8
 ===============================  ==================
-total power                      85.1 mW
-of it in the clock               5.29 mW
-static IR drop, VDD              0.91% (6.4 mV)
-static IR drop, VSS              0.87% (6.1 mV)
+total power                      44.3 mW
+of it in the clock               5.02 mW
+static IR drop, VDD              0.59% (4.1 mV)
+static IR drop, VSS              0.82% (5.8 mV)
 ===============================  ==================
 
 The limit is 3% per rail, from the M7 pins to the cells. The drop in the SoC
@@ -317,8 +322,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the finished database and its SPEF
-into the build folder, each corner in sessions of its own (about 7.5 minutes
-for run clean-3's database, on twelve threads). Nothing of it is committed.
+into the build folder, each corner in sessions of its own (about 4 minutes
+for run clean-8's database, on twelve threads). Nothing of it is committed.
 
 ==================================  ===============================================
 file                                content
@@ -368,15 +373,15 @@ late clock-to-output must agree within 1 ps. That is far above rounding, and
 below what a model would be off by if it were written with the BUFx2 at the
 clock pin (3 to 5 ps), with the derates (5% of the path) or at another
 corner (30 ps and more). The early clock-to-output may read at most 30 ps
-optimistic. The largest differences on the views of run clean-3 (the check
-took about 3.5 minutes):
+optimistic. The largest differences on the views of run clean-8 (the check
+took about 2.5 minutes):
 
 ======  ==========================  ===================
 corner  setup, hold and late (ps)   early (ps)
 ======  ==========================  ===================
-SS      0.001                       24.4
-TT      0.001                       16.6
-FF      0.001                       12.4
+SS      0.001                       27.1
+TT      0.001                       18.6
+FF      0.001                       14.4
 ======  ==========================  ===================
 
 The reset pins are left out of the comparison, since their 1 ns bound ignores
@@ -396,26 +401,39 @@ Accesses that meet). Software sees two changes:
 * ``ID[7:0]`` reads 0x02.
 
 The change is made on spare cells and metal alone, so the LEF, the pins and
-the clock insertion of release 1.1 stand. ``make eco-views`` writes the same
-set of files as ``make views`` from the ECO's database into the ECO's build
-folder, and ``make eco-views-check`` reads them back. The netlist, SPEF,
-GDS and the Liberty models change; integration takes all four from release
-1.2 together.
+the clock insertion of release 1.1 stand. At commit c6d1fad, ``make
+eco-views`` writes the same set of files as ``make views`` from the ECO's
+database into the ECO's build folder, and ``make eco-views-check`` reads
+them back. The netlist, SPEF, GDS and the Liberty models change; a system
+on release 1.2 takes all four from it together.
 
-Release 1.3 (in progress)
--------------------------
+Release 1.3
+-----------
 
-Release 1.3 keeps the function of release 1.2 (specification 1.2, ``ID[7:0]``
-0x02), the pins and the outline, and lowers the power on new base layers.
-Each histogram bank's read and write clocks pass through a leaf clock gate
-of their own (an ICGx1 below the channel's regional gate), opened only in
-the cycles that access that port. ``scan_en`` holds every leaf gate open,
-as it does the regional gates, so scan shift and the tester see no change.
-The 20 leaf gates hang in the trees where release 1.2's bank clock buffers
-hung and drive the bank clock pins through one buffer each, placed at the
-pin. The insertion and skew figures above are release 1.1's, and release
-1.3's are not yet signed off. Its views are not yet delivered, and until
-they are, integration keeps release 1.2's.
+Release 1.3 keeps the function of release 1.2 (specification 1.2,
+``ID[7:0]`` 0x02), the outline and the pin sides, and lowers the power on
+new base layers. Two changes reach integration:
+
+* Each histogram bank's read and write clocks pass through a leaf clock
+  gate of their own (an ICGx1 below the channel's regional gate), opened
+  only in the cycles that access that port. ``scan_en`` holds every leaf
+  gate open, as it does the regional gates, so scan shift and the tester
+  see no change. The 20 leaf gates hang in the trees where release 1.2's
+  bank clock buffers hung, and each drives its bank clock pin through one
+  buffer.
+* Each clk_core reset synchronizer, and the hclk synchronizer of
+  ``rst_core_n``, is read by one flop, and the rest of the block reads only
+  that flop. The resets therefore reach the core one clk_core edge later
+  than in release 1.2. The edges are given in Quadrille-HIST interface,
+  section Resets. The minimum low time stays 16 ns.
+
+Sign-off's power check gives 44.3 mW at TT over the workload window, against
+85.1 mW for release 1.2. Nearly all of the saving is clock energy at the
+histogram banks' clock pins.
+
+Integration now takes every view of release 1.3 (section Hand-off views) in
+place of release 1.2's, since the pins, the clock insertion and the mean
+arrivals have all moved.
 
 Estimates resting on the SRAM models
 ------------------------------------
