@@ -115,6 +115,9 @@ Open:
   moved those paths was not looked into.
 - The `scan_clk` legs are aligned at SS. The FF figures are read, not aimed
   at.
+- The timing views read the early clock-to-output up to 27.1 ps optimistic
+  at SS (`scan_out[5]`), inside the read-back's 30 ps bar with 2.9 ps to
+  spare (integration notes, section Hand-off views).
 - Figures that rest on the SRAMs' typical-only views are estimates: power,
   IR drop and paths through the macros.
 - The reset split testbench repeats the register map and the port list of
