@@ -181,8 +181,8 @@ PR-9    Measures on register banks lower the standard   low       The idle ratio
         power, so a 15% idle ratio that held in                   dropped.
         release 1.2 can fail.
 RS-1    ``rst_fe_n`` falls 20 ps before a clk_core      high      One flop reads each clk_core synchronizer       reset split sweep
-        edge while channel 0 is ARMED. The raw                    output, and the channel state, the ARM          (rst_fe_n case) on the
-        ``fe_reset_core`` reaches the three state                 refusal, the FIFO read end and the gate         generic netlist
+        edge while channel 0 is ARMED. The raw                    output, and the channel state, the ARM          (rst_fe_n in ARMED and
+        ``fe_reset_core`` reaches the three state                 refusal, the FIFO read end and the gate         DRAINING)
         flops at different times, and the state                   enables read only that flop. The unused codes
         register takes 6. The channel waits for a                 6 and 7 lead to ABORTING.
         ``clear_done`` that never comes, STATE reads

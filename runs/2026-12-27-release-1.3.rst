@@ -383,6 +383,19 @@ the response already cleared by the core's reset. That is a window in time
 and not a split, so it failed in every split, at the fall times that the
 late copy shifts into it. The locked testbench
 passed its fifteen runs and the four-state check at ae03265 and at 7f92ab0.
+After run clean-8 the sweep gained two cases on the same RTL: ``rst_fe_n``
+across a clk_core edge while channel 0 is DRAINING (the fall 16 edges after
+the STOP's address phase, inside DRAINING by a placement measured on the
+netlist), and ``rst_ahb_n`` across a clk_core edge with the handshake idle
+and channel 0 ARMED (the ERROR window after the release, STATUS and
+WALK_STEP kept, the configuration cleared, and the frame's one record made
+with the configuration captured at ARM). Every step of the twelve splits
+passes (105 steps each). On 1bfaa73 they pass too: there DRAINING's exit
+and the raw ``ahb_reset_core`` have one or two readers, and in the ARMED
+case three. Scratch mutants (DRAINING ignoring the reset, WALK_STEP or the
+configuration registers wrong at ``rst_ahb_n``, no ERROR window) failed
+every step of the new cases; none is kept as a bad case.
+
 With the core's decisions one flop later, the locked reset handshake sweep
 at the rated clocks no longer caught the mutant that releases
 ``u_fe_reset_fe`` one clk_fe edge early; the extra bench's run at a 2.2 ns
@@ -504,7 +517,8 @@ Not run
   FIFO entry gates' banks are the ones it ran.
 * Run exp1 was stopped in global routing, so its hold cells were never
   detail-routed or signed off.
-* The reset split sweep covers ``rst_fe_n`` with channel 0 ARMED and
-  ``rst_core_n`` with a read waiting, on a zero-delay generic netlist with
-  one 30 ps late copy. DRAINING, writes, ``rst_ahb_n``, the clk_fe side and
-  reset releases are not swept, and the ASAP7-mapped netlist is not used.
+* The reset split sweep runs on a zero-delay generic netlist with one 30 ps
+  late copy; the ASAP7-mapped netlist is not used. Writes meeting
+  ``rst_core_n``, ``rst_ahb_n`` near an hclk edge or during a transfer, the
+  clk_fe side and reset releases are not swept, and a repeated last access
+  at ``rst_ahb_n`` is not looked for.

@@ -57,12 +57,12 @@ status=0
 for split in $(seq 0 $((splits - 1))); do
   log="$OUT/split_$split.log"
   if grep -qx 'RESET SPLIT PASS' "$log" && ! grep -q 'FAIL' "$log"; then
-    echo "PASS split $split: $(grep -c '^case [12] step' "$log") steps"
+    echo "PASS split $split: $(grep -c '^case [1-4] step' "$log") steps"
     continue
   fi
   status=1
   echo "FAIL split $split: $(grep -m 1 '^RESET SPLIT' "$log" || echo "no verdict, see $log")"
-  for number in 1 2; do
+  for number in 1 2 3 4; do
     failed=$(grep -c "^case $number step .*: FAIL" "$log")
     [ "$failed" -gt 0 ] || continue
     echo "  case $number: $failed of $(grep -c "^case $number step" "$log") steps, first $(grep -m 1 "^case $number step .*: FAIL" "$log" | cut -c 1-150)"

@@ -96,11 +96,18 @@ Open:
   clk_fe catches it, but the extra bench does not count at a release.
 - The reset split sweep runs on a zero-delay generic netlist with one 30 ps
   late copy of each synchronizer output. It sweeps `rst_fe_n` with a
-  channel ARMED and `rst_core_n` with a read waiting; DRAINING, writes,
-  `rst_ahb_n`, the clk_fe side and reset releases are not swept. `ahb_reset`
-  and `fe_reset` stay raw by design (plan, section Resets), so the sweep's
-  netlist shows 41 readers of `ahb_reset`, which only reset their flops.
-  Review rows RS-3 and RS-4 rest on reasoning on the RTL.
+  channel ARMED and DRAINING, `rst_core_n` with a read waiting, and
+  `rst_ahb_n` with the handshake idle and a channel ARMED, each across a
+  clk_core or hclk edge. Writes meeting `rst_core_n`, `rst_ahb_n` near an
+  hclk edge or during a transfer, the clk_fe side and reset releases are not
+  swept. A repeat of the last access at `rst_ahb_n` (review row RS-4) is
+  idempotent at the ports in the swept sequence and is not looked for, so
+  RS-3 and RS-4 rest on reasoning on the RTL. `ahb_reset` and `fe_reset`
+  stay raw by design (plan, section Resets), so the sweep's netlist shows 41
+  readers of `ahb_reset`, which only reset their flops. The DRAINING and
+  `rst_ahb_n` cases were added after run clean-8, on the same RTL, and pass
+  there; they do not fail on the RTL before the reset change either, whose
+  DRAINING exit and `ahb_reset_core` have only one or two readers.
 - Of the power measures, only the banks' port gates were taken. Leaf gates
   on register banks, data gating of the pipeline, size and threshold
   recovery and clock-tree trims were sized from the power table and left
@@ -262,4 +269,6 @@ sweep with sign-off's lock, design, bench, mutant and coverage checks, and
 the flow through placement beside them with the leaf-gate runs, then the
 early sign-off on the placed database. From a clean clone with an empty
 HOME, the script passed in 560 s (9.3 minutes) at commit 8bec7f2, beside
-run clean-8's synthesis, placement and clock tree.
+run clean-8's synthesis, placement and clock tree, and in 686 s at commit
+29a2233. The sweep's two later cases add about three minutes to
+`make reset-split` (6.7 minutes alone with its bad case).
