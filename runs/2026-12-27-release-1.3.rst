@@ -390,9 +390,9 @@ netlist), and ``rst_ahb_n`` across a clk_core edge with the handshake idle
 and channel 0 ARMED (the ERROR window after the release, STATUS and
 WALK_STEP kept, the configuration cleared, and the frame's one record made
 with the configuration captured at ARM). Every step of the twelve splits
-passes (105 steps each). On 1bfaa73 they pass too: there DRAINING's exit
-and the raw ``ahb_reset_core`` have one or two readers, and in the ARMED
-case three. Scratch mutants (DRAINING ignoring the reset, WALK_STEP or the
+passes (105 steps each). On 1bfaa73 they pass too: there one reader of the
+raw ``fe_reset_core`` decides the exit from DRAINING, where three decide the
+exit from ARMED, and the raw ``ahb_reset_core`` has two readers. Scratch mutants (DRAINING ignoring the reset, WALK_STEP or the
 configuration registers wrong at ``rst_ahb_n``, no ERROR window) failed
 every step of the new cases; none is kept as a bad case.
 
