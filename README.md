@@ -50,7 +50,7 @@ gives each target against run clean-8's figures.
 | power at TT over the workload window | 80.0 mW (aim 76.6) | 44.3 mW (release 1.2 85.1 mW), sign-off |
 | events taken per channel and clk_fe cycle | 1.0 | 1.0 (sign-off bench) |
 | utilization of the 3:2 outline | 54% (final check 57%) | 55.0% finished (54.7% without spares), 52.4% at the floorplan |
-| spare cells | about 1%, a cluster within 20 um | 561 cells in 57 clusters and 24 spare flops, farthest cell 19.06 um from a cluster |
+| spare cells | about 1%, a cluster within 20 um | 561 spare cells, in 57 clusters and 24 spare flops; farthest cell 19.06 um from a cluster |
 | die area of the outline | 19,000 um2 | 18,924 um2 (168.48 x 112.32 um), sign-off |
 | cells | about 50,000 | 46,069 placed and routed (44,586 synthesized) |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass (sign-off) |
