@@ -269,6 +269,6 @@ sweep with sign-off's lock, design, bench, mutant and coverage checks, and
 the flow through placement beside them with the leaf-gate runs, then the
 early sign-off on the placed database. From a clean clone with an empty
 HOME, the script passed in 560 s (9.3 minutes) at commit 8bec7f2, beside
-run clean-8's synthesis, placement and clock tree, and in 686 s at commit
-29a2233. The sweep's two later cases add about three minutes to
-`make reset-split` (6.7 minutes alone with its bad case).
+run clean-8's synthesis, placement and clock tree, and in 718 s (12.0
+minutes) at commit 9759c5c, with the sweep's two later cases (`make
+reset-split` takes 6.7 minutes alone with its bad case).
