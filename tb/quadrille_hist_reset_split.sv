@@ -291,15 +291,10 @@ module quadrille_hist_reset_split;
     if (response == OKAY && data[2:0] != ARMED) problem($sformatf("STATE reads %0d after the new ARM", data[2:0]));
   endtask
 
-  // CASE 1
-  // rst_fe_n falls OFFSET ps from a clk_core edge while channel 0 is ARMED. The channel must abort
-  // through ABORTING to IDLE with ABORTED set and no record, and then take a new ARM.
-  task automatic front_end_reset(input int offset_ps);
+  // A fresh start with channel 0 configured and ARMED, as cases 1 and 3 begin
+  task automatic start_armed(input int number, input int offset_ps, output bit ok);
     bit ready;
     logic [31:0] data;
-    logic [31:0] status;
-    string states;
-    real fall_time;
 
     problems = "";
     reported.delete();
@@ -311,10 +306,21 @@ module quadrille_hist_reset_split;
       expect_okay(STATE, 1'b0, 32'h0, data);
       if (problems == "" && data[2:0] != ARMED) problem($sformatf("STATE reads %0d after ARM", data[2:0]));
     end
-    if (problems != "") begin
-      report(1, offset_ps, "setup");
-      return;
-    end
+    ok = problems == "";
+    if (!ok) report(number, offset_ps, "setup");
+  endtask
+
+  // CASE 1
+  // rst_fe_n falls OFFSET ps from a clk_core edge while channel 0 is ARMED. The channel must abort
+  // through ABORTING to IDLE with ABORTED set and no record, and then take a new ARM.
+  task automatic front_end_reset(input int offset_ps);
+    bit ok;
+    logic [31:0] status;
+    string states;
+    real fall_time;
+
+    start_armed(1, offset_ps, ok);
+    if (!ok) return;
 
     records = 0;
     @(posedge clk_core);
@@ -391,7 +397,7 @@ module quadrille_hist_reset_split;
   localparam int DRAIN_EDGES = 16;      // from the first clk_core edge after the address phase
 
   task automatic front_end_drain(input int offset_ps);
-    bit ready;
+    bit ok;
     logic [31:0] data;
     logic [31:0] status;
     int response;
@@ -399,20 +405,8 @@ module quadrille_hist_reset_split;
     string states;
     real fall_time;
 
-    problems = "";
-    reported.delete();
-    restart(ready);
-    if (ready) begin
-      expect_okay(RANGE_START, 1'b1, 32'h0000_0100, data);
-      expect_okay(BIN_SHIFT, 1'b1, 32'h2, data);
-      expect_okay(CONTROL, 1'b1, ARM, data);
-      expect_okay(STATE, 1'b0, 32'h0, data);
-      if (problems == "" && data[2:0] != ARMED) problem($sformatf("STATE reads %0d after ARM", data[2:0]));
-    end
-    if (problems != "") begin
-      report(3, offset_ps, "setup");
-      return;
-    end
+    start_armed(3, offset_ps, ok);
+    if (!ok) return;
 
     records = 0;
     fork
